@@ -1,0 +1,158 @@
+=============
+Design review
+=============
+
+The plan went through a design review against the requirements before any design work, in which
+concrete cases were worked through it and its budgets recomputed. That review found the eleven
+faults in rows 1 to 11. A second reading of the amended plan found the four cases in rows 12 to 15,
+all about waiting and reset. Every fix below is part of the specification and of the interface
+description, and no requirement was eased.
+
+The last column names the test or run that covers each case: a run of the top-level testbench
+(``srt_tb +test=NAME``), the message and pipeline models (``make model``), timing of the placed
+slice, or cell counts. The table lists coverage, not results. Results are kept in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 42 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Draws 6 and 7 each rebind slot 0, to H2 and then H3, on consecutive beats. Draw 7 reads the
+       chain before draw 6's write lands, gets only the handle forwarded and builds {7:E3, 5:E1}.
+       Version 6 is lost and its entry E2 is never freed. The handle bypass was also one beat
+       short, since the write lands on the edge at which the beat three behind reads.
+     - high
+     - Handle and chain bypass from every stage ahead of the write, the write on the read edge
+       included. A held stage keeps its compare result. A lookup whose chain row is written in its
+       L1 cycle is replayed.
+     - ``srt_tb +test=rebind``, pipeline model
+   * - 2
+     - Slice 3 holds draw 10's last word on a full chain while the link moves on and epoch 10's
+       tiles retire. Epoch 10 drains, and slice 3 then allocates entries that start at 10 and are
+       never settled. After the epoch number wraps, a lookup ranks them newest and returns a freed
+       entry's data.
+     - high
+     - An epoch drains only after all eight slices report that they wrote the last lane word of its
+       draw (``bind_done``).
+     - message model, ``srt_tb +test=chain_full``, ``srt_tb +test=epoch_wrap``
+   * - 3
+     - A stage held on a full chain waits for epoch 6 to drain, and the next mismatch, waiting in
+       B2, wins the chain port in every cycle. Every epoch 6 lookup to that slice replays, so epoch
+       6 never drains and the link stops.
+     - high
+     - The mismatch claims the chain port only in the cycle it moves on. A held stage keeps the
+       chain it read in a register.
+     - ``srt_tb +test=chain_full``, pipeline model (deadlock)
+   * - 4
+     - Lane 0 holds until epoch 0 drains. Five epoch 4 lookups to slice 0 replay again and again and
+       take every turn of their port, so that port's one epoch 0 lookup is never sent.
+     - high
+     - Replays wait at the top until their cause clears, and replays and new requests take turns.
+       Lookups of a draw not yet bound now return RETRY (row 13).
+     - ``srt_tb +test=replay``
+   * - 5
+     - ARID 0 (four beats for slice 2) is taken, then a core reset empties the burst table. The first
+       burst after the reset reuses ARID 0 for slice 5, the old beats arrive first, and slice 5 gets
+       slice 2's descriptors with an OK status.
+     - high
+     - A keeper, cleared only by both resets, counts bursts taken and not finished. During and after
+       a core reset alone it holds RREADY high and drops beats, and the core stays in reset until
+       the count is 0.
+     - ``srt_tb +test=reset_axi``
+   * - 6
+     - Port 0 has all 16 tags out at a core reset and none is ever answered, so the port is dead.
+       Tiles of epoch 3 launched before the reset retire after it and free the new epoch 3's entries
+       early or underflow its count.
+     - high
+     - A core reset alone resets the whole SRT subsystem. The link logic, the dispatchers' ports
+       and the tile event source restart with it. The interface description (section Resets)
+       lists what each side drops.
+     - ``srt_tb +test=resets``
+   * - 7
+     - The read for handle H in slot 8 returns SLVERR. Later draws bind H again, the compare matches
+       and nothing is fetched, so every lookup returns ERROR until a reset.
+     - medium
+     - A refetch flop for each slot, set by the failed fill (the ring word carries the row), makes
+       the next bind a mismatch.
+     - ``srt_tb +test=axi_error``
+   * - 8
+     - At one fill and one mismatch a cycle, each slice loses its chain port and its RAMs in one
+       cycle in eight. A lookup succeeds first time with probability (7/8)^2 = 0.77, every replay
+       wastes a turn, and the ports meet on one slice in one cycle in eight. That gives 1.4
+       to 1.53 returns a cycle, not 2.
+     - high
+     - Lookups have priority at the chain port and RAMs. Fills wait in a two-word buffer and
+       mismatches up to four cycles. Each port has a four-entry queue sent out of order around
+       the slice the other port takes.
+     - ``srt_tb +test=workload`` (all three rates in one window), ``srt_tb
+       +test=lookup_contention``
+   * - 9
+     - After the regfile's 240 ps (typical view derated by 10%), RAM setup, uncertainty and derate
+       leave about 590 ps. The settled-flag reduction over 256 entries, the pick and the address
+       fanout need about 550 ps at SLVT and miss by about 100 ps at LVT.
+     - medium
+     - The settled flags are looked up and registered in their own stage (L2 and B3). A lookup
+       takes seven cycles of the ten allowed.
+     - placed slice timing at SS, ``lookup_latency_cycles`` from ``srt_tb +test=workload``
+   * - 10
+     - Macros take 3,371 um\ :sup:`2` and pin channels about 350 of a 100 by 95 um slice, leaving
+       3,235 um\ :sup:`2` for cells at 56%. After about 4,670 scan flops the other 19,300 cells
+       would get 0.079 um\ :sup:`2` each, less than a NAND2.
+     - medium
+     - The first outline is derived as macros plus channels plus cell area at 56%, about 108 by
+       95 um and a die of about 480 by 230 um. The outline is fixed at RTL freeze from the
+       measured cell area.
+     - utilization of the first placed slice
+   * - 11
+     - Named registers (about 3,100 flops), port buffers (1,500), the merge (2,100) and strip
+       repeaters (3,400) already make about 10,100 cells before the control units, so the top is
+       near 16,000, not 14,000. ``N_ENTRIES`` set from synthesis alone misses the placed total,
+       because buffers and repair appear only at placement.
+     - medium
+     - The top is expected at 16,000 to 17,000 cells until measured. ``N_ENTRIES`` is set from a
+       placed count, or from synthesis plus a measured placement allowance.
+     - cell counts of the first synthesis and placement of both levels
+   * - 12
+     - A lookup finds its entry still fetching. The fill is written before the REPLAY_FETCH answer
+       reaches the top, so the top parks the lookup to wait for a fill that has already come. If
+       no later fill reaches that slice, the tag is never answered.
+     - high
+     - Each slice pulses ``rsp_fill_done`` after every fill. The top notes a pulse from the slice
+       that arrives on or after the cycle in which the lookup was sent, and sends a fetch replay again at once
+       when one has come.
+     - pipeline model, ``srt_tb +test=replay``
+   * - 13
+     - Draw 9 is held in one slice on a full chain. Its tiles' lookups replay at the top and hold
+       their tags. Once they hold all 16 tags of a port, no lookup of the oldest epoch can be sent,
+       that epoch never drains, and the chain stays full.
+     - high
+     - A lookup of a draw not yet bound in its slice is answered RETRY at the port, which frees the
+       tag. Dispatchers send lookups of older epochs first.
+     - ``srt_tb +test=chain_full``, message model
+   * - 14
+     - A draw whose tiles are all culled sends no launch event. Its draw reference is never
+       removed, the epoch never drains, and the link stops 15 draws later.
+     - high
+     - ``tile_launch_last`` with ``tile_launch_valid`` low is legal and removes the draw's
+       reference.
+     - ``srt_tb +test=culled_draw``
+   * - 15
+     - A core reset comes while ``axi_arvalid`` is high and ``axi_arready`` low. Resetting the range
+       builder drops ``axi_arvalid`` before the address is taken, which the AXI rules forbid, and a
+       burst that the L2 takes anyway is not in the keeper's count.
+     - high
+     - The keeper holds ``axi_arvalid`` and the address until ``axi_arready``, then counts the
+       burst. The core stays in reset until no address is pending and the count is 0.
+     - ``srt_tb +test=reset_axi``
+
+Cases that were worked through and found sound include the link stall with 16 epochs live, the
+settled flags in the 4-bit epoch compare (given rows 2 and 3), the chain-full and free-list-empty
+stalls, release-pending ordering of fills, the ring order and return check, ring hold at FF (about
+55 ps needed against about 70 ps of minimum data delay), the B2 compare path (about 540 ps), strip
+paths (about 450 ps for 400 um), clock insertion (about 500 ps), the IR split, M6 demand along the
+rows (1,200 to 2,300 wires against about 3,600 tracks), and the scan and clock-gate test enables.
