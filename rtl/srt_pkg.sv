@@ -7,7 +7,7 @@ package srt_pkg;
   localparam int N_ROWS = 128;
   localparam int ROW_W = 7;
   localparam int SLOT_W = 10;
-  localparam int N_ENTRIES = 256;
+  localparam int N_ENTRIES = 192;
   localparam int ENTRY_W = 8;
   localparam int CHAIN_DEPTH = 4;
 
