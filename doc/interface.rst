@@ -504,13 +504,14 @@ Slice ports
 The slice is hardened once and placed eight times, so its ports are an interface too, with the
 budgets given in the specification, section Slice port budgets. Every port is synchronous to
 ``clk``. The slice registers every input but the strap at its pins and drives every output from a
-register.
+register. Because ``rst_n`` is registered too, the slice leaves reset one cycle after its pin does, and
+the top sends it nothing in that cycle.
 
 =======================  =====  ===  =======================================================
 Port                     Width  Dir  Meaning
 =======================  =====  ===  =======================================================
 ``clk``                  1      in   core clock, one H-tree tap
-``rst_n``                1      in   the top's synchronized core reset, synchronous
+``rst_n``                1      in   the top's synchronized core reset, registered at the pin
 ``slice_id``             3      in   strap, the slice's position on the ring (0 to 7)
 ``bind_valid``           1      in   a lane word is sent this cycle
 ``bind_mask``            1      in   the word carries a handle (``cmd_mask[i]``)

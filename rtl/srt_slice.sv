@@ -74,6 +74,23 @@ module srt_slice
   logic [ROW_W-1:0]    handle_write_row;
   logic [HANDLE_W-1:0] handle_write_data;
 
+  // Reset copies
+  // The pin's reset is registered once for each unit, so that each unit's reset
+  // tree has a whole cycle. The slice therefore leaves reset one cycle after its pin.
+  logic rst_entry_n;
+  logic rst_free_n;
+  logic rst_bind_n;
+  logic rst_lookup_n;
+  logic rst_fill_n;
+
+  always_ff @(posedge clk) begin
+    rst_entry_n <= rst_n;
+    rst_free_n <= rst_n;
+    rst_bind_n <= rst_n;
+    rst_lookup_n <= rst_n;
+    rst_fill_n <= rst_n;
+  end
+
   srt_regfile u_handle_rf (
     .clk       (clk),
     .read_en   (handle_read_en),
@@ -179,7 +196,7 @@ module srt_slice
 
   srt_entry_table u_entry_table (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_entry_n),
     .drain_valid   (drain_valid),
     .drain_epoch   (drain_epoch),
     .compare_valid (compare_valid),
@@ -210,7 +227,7 @@ module srt_slice
 
   srt_free_list u_free_list (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_free_n),
     .scan_mode   (scan_mode),
     .release_mask(release_mask),
     .head_valid  (free_valid),
@@ -224,7 +241,7 @@ module srt_slice
 
   srt_bind u_bind (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_bind_n),
     .scan_mode         (scan_mode),
     .bind_valid        (bind_valid),
     .bind_mask         (bind_mask),
@@ -281,7 +298,7 @@ module srt_slice
 
   srt_lookup u_lookup (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_lookup_n),
     .scan_mode      (scan_mode),
     .lk_valid       (lk_valid),
     .lk_row         (lk_row),
@@ -314,7 +331,7 @@ module srt_slice
   // Ring and fills
   srt_fill u_fill (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_fill_n),
     .scan_mode     (scan_mode),
     .slice_id      (slice_id),
     .ring_in_valid (ring_in_valid),
