@@ -207,13 +207,28 @@ module srt_entry_table
 
   // Flag lookups. The chain regfile has one read port, so its output is the bind's chain or the
   // lookup's, never both, and one set of lookups serves the two pipelines.
+  // An invalid version or an unbound slot can hold any entry number, also one past the
+  // table, so the lookups read a table padded to the full index range.
+  localparam int INDEX_RANGE = 2 ** ENTRY_W;
+
+  logic [INDEX_RANGE-1:0] settled_padded;
+  logic [1:0]             state_padded [INDEX_RANGE];
+
+  assign settled_padded = INDEX_RANGE'(settled_q);
+
   always_comb begin
-    for (int version = 0; version < CHAIN_DEPTH; version++) begin
-      chain_settled[version] = settled_q[chain_entries[ENTRY_W*version +: ENTRY_W]];
+    for (int entry = 0; entry < INDEX_RANGE; entry++) begin
+      state_padded[entry] = (entry < N_ENTRIES) ? state_q[entry] : ENTRY_FREE;
     end
   end
 
-  assign entry_state = state_q[state_entry];
+  always_comb begin
+    for (int version = 0; version < CHAIN_DEPTH; version++) begin
+      chain_settled[version] = settled_padded[chain_entries[ENTRY_W*version +: ENTRY_W]];
+    end
+  end
+
+  assign entry_state = state_padded[state_entry];
 
   alloc_only_free : assert property (@(posedge clk) disable iff (!rst_n)
     alloc_valid |-> (state_q[alloc_entry] == ENTRY_FREE));
