@@ -1,0 +1,145 @@
+# Shader resource table preload block: synthesis, slice layout and checks.
+# Tool command lines come from tools/tools.mk.
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+SLICE := build/srt_slice
+TOP := build/srt
+SUMS := $(SLICE)/sums
+LOGS := $(SLICE)/logs
+
+RTL := rtl/srt_pkg.sv $(filter-out rtl/srt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLICE_KIT := flow/slice/kit.tcl flow/slice/settings.tcl
+SLICE_SDC := constraints/srt_slice_func.sdc
+
+.PHONY: all test synth-slice synth-top floorplan taps pdn scan global-place place slice-place \
+        check-floorplan check-floorplan-bad check-guards-bad equiv-slice equiv-slice-synth equiv-slice-placed \
+        equiv-top-synth early-slice early-top \
+        model bench clean-slice FORCE
+
+all: slice-place check-floorplan
+
+# Stages rerun when the content of their inputs changes, not their dates:
+# each keeps a sum of its inputs that is rewritten only when it differs.
+$(SUMS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# Synthesis
+synth-slice: $(SLICE)/synth/srt_slice.v
+synth-top: $(TOP)/synth/srt.v
+
+$(SUMS)/synth_slice.sum: $(RTL) tools/synth.tcl $(SLICE_SDC)
+$(SUMS)/synth_top.sum: $(RTL) tools/synth.tcl constraints/srt_func.sdc
+
+$(SLICE)/synth/srt_slice.v: $(SUMS)/synth_slice.sum
+	@mkdir -p $(LOGS)
+	$(SYNTHESIZE) srt_slice $(SLICE)/synth > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+	@grep "cell counts" $(LOGS)/synth.log
+
+$(TOP)/synth/srt.v: $(SUMS)/synth_top.sum
+	@mkdir -p $(TOP)/logs
+	$(SYNTHESIZE) srt $(TOP)/synth > $(TOP)/logs/synth.log 2>&1 || (tail -20 $(TOP)/logs/synth.log; exit 1)
+	@grep "cell counts" $(TOP)/logs/synth.log
+
+# Slice layout, one database per stage
+floorplan: $(SLICE)/1_floorplan.odb
+taps: $(SLICE)/2_taps.odb
+pdn: $(SLICE)/3_pdn.odb
+scan: $(SLICE)/4_scan.odb
+global-place: $(SLICE)/5_global_place.odb
+place slice-place: $(SLICE)/6_place.odb
+
+$(SUMS)/floorplan.sum: flow/slice/floorplan.tcl $(SLICE_KIT) $(SLICE_SDC) $(SLICE)/synth/srt_slice.v
+$(SUMS)/taps.sum: flow/slice/taps.tcl $(SLICE_KIT) $(SLICE)/1_floorplan.odb
+$(SUMS)/pdn.sum: flow/slice/pdn.tcl $(SLICE_KIT) $(SLICE)/2_taps.odb
+$(SUMS)/scan_swap.sum: flow/slice/scan_swap.tcl $(SLICE_KIT) $(SLICE)/3_pdn.odb
+$(SUMS)/global_place.sum: flow/slice/global_place.tcl $(SLICE_KIT) $(SLICE_SDC) $(SLICE)/4_scan.odb
+$(SUMS)/place.sum: flow/slice/place.tcl $(SLICE_KIT) $(SLICE_SDC) $(SLICE)/5_global_place.odb
+
+$(SLICE)/1_floorplan.odb: $(SUMS)/floorplan.sum
+$(SLICE)/2_taps.odb: $(SUMS)/taps.sum
+$(SLICE)/3_pdn.odb: $(SUMS)/pdn.sum
+$(SLICE)/4_scan.odb: $(SUMS)/scan_swap.sum
+$(SLICE)/5_global_place.odb: $(SUMS)/global_place.sum
+$(SLICE)/6_place.odb: $(SUMS)/place.sum
+
+$(SLICE)/%.odb:
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/slice/$(basename $(notdir $<)).tcl > $(LOGS)/$(basename $(notdir $<)).log 2>&1 \
+	  || (tail -20 $(LOGS)/$(basename $(notdir $<)).log; exit 1)
+
+# Checks of the placed slice
+check-floorplan: $(SLICE)/6_place.odb
+	FLOORPLAN_DEF=$(SLICE)/6_place.def FLOORPLAN_SETTINGS=flow/slice/settings.tcl \
+	  openroad -exit -no_init checks/floorplan_check.tcl > $(LOGS)/floorplan_check.log 2>&1 \
+	  || (grep -E "FAIL|check" $(LOGS)/floorplan_check.log; exit 1)
+	@tail -2 $(LOGS)/floorplan_check.log
+
+# The check must fail on a slice broken on purpose, with every fault named
+check-floorplan-bad: $(SLICE)/6_place.odb
+	@mkdir -p build/tests
+	FLOORPLAN_DEF=$(SLICE)/6_place.def BAD_DEF=build/tests/floorplan_bad.def \
+	  openroad -exit -no_init tests/cases/floorplan_bad.tcl > build/tests/floorplan_bad_make.log 2>&1
+	if FLOORPLAN_DEF=build/tests/floorplan_bad.def FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
+	  openroad -exit -no_init checks/floorplan_check.tcl > build/tests/floorplan_bad.log 2>&1; then \
+	  echo "the floorplan check passed a broken slice"; exit 1; fi
+	@while read -r fault; do grep -qF -- "$$fault" build/tests/floorplan_bad.log \
+	  || { echo "the floorplan check missed: $$fault"; exit 1; }; done < tests/cases/floorplan_bad.expected
+	@echo "floorplan check failed on the broken slice, as it must"
+
+# The flow's guards must stop on a name that matches nothing and on an
+# endpoint left unconstrained
+check-guards-bad: $(SLICE)/6_place.odb
+	@mkdir -p build/tests
+	$(LAYOUT) tests/cases/constraints_bad.tcl > build/tests/constraints_bad.log 2>&1 \
+	  || (tail -5 build/tests/constraints_bad.log; exit 1)
+	@grep "guard stopped" build/tests/constraints_bad.log
+
+# Equivalence with the RTL: the synthesized netlist, and the last netlist of
+# the flow that CI runs (global placement, scan stitched)
+equiv-slice-synth: $(SLICE)/synth/srt_slice.v
+	$(EQUIVALENCE) srt_slice $< $(SLICE)/equiv_synth
+
+equiv-slice: $(SLICE)/5_global_place.odb
+	$(EQUIVALENCE) srt_slice $(SLICE)/5_global_place.v $(SLICE)/equiv_global_place scan
+
+equiv-slice-placed: $(SLICE)/6_place.odb
+	$(EQUIVALENCE) srt_slice $(SLICE)/6_place.v $(SLICE)/equiv_place scan
+
+equiv-top-synth: $(TOP)/synth/srt.v
+	$(EQUIVALENCE) srt $< $(TOP)/equiv_synth
+
+# Constraints and taps of each level before routing
+early-slice: $(SLICE)/6_place.odb
+	signoff run signoff/srt_slice.toml --early $(SLICE)/6_place.def
+
+early-top: $(TOP)/synth/srt.v
+	signoff run signoff/srt.toml --early $(TOP)/synth/srt.v
+
+# Protocol models and the bench
+model:
+	sh model/run.sh
+
+bench:
+	sh tb/run.sh
+
+# What CI runs on every landing, beside the sign-off command's own groups
+test: equiv-slice check-floorplan check-floorplan-bad check-guards-bad early-slice
+
+# Slice views and the top's layout
+-include flow/top/top.mk
+
+# Later stages, not written yet: each fails until it is
+LATER := cts route finish top-cts top-route top-finish signoff
+.PHONY: $(LATER)
+$(LATER):
+	@echo "make $@: this stage is not written yet"; exit 1
+
+clean-slice:
+	rm -rf $(SLICE)

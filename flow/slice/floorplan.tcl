@@ -1,0 +1,153 @@
+# Slice floorplan: outline, macros, pins
+
+source flow/slice/kit.tcl
+source flow/slice/settings.tcl
+
+read_verilog build/srt_slice/synth/srt_slice.v
+link_design srt_slice
+read_constraints constraints/srt_slice_func.sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Macros by the wrapper instance that holds them
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [lindex [split [$inst getName] .] 0] $inst
+  }
+}
+foreach name {u_desc_ram0 u_desc_ram1 u_desc_ram2 u_desc_ram3 u_handle_rf u_chain_rf} {
+  if {![dict exists $macros $name]} {
+    error "no macro in $name"
+  }
+}
+set rams [lmap name {u_desc_ram0 u_desc_ram1 u_desc_ram2 u_desc_ram3} {dict get $macros $name}]
+set handle_rf [dict get $macros u_handle_rf]
+set chain_rf [dict get $macros u_chain_rf]
+set regfiles [list $handle_rf $chain_rf]
+
+set ram_master [[lindex $rams 0] getMaster]
+set ram_width [microns [$ram_master getWidth]]
+set ram_height [microns [$ram_master getHeight]]
+set rf_master [$handle_rf getMaster]
+set rf_width [microns [$rf_master getWidth]]
+set rf_height [microns [$rf_master getHeight]]
+
+# Cell area as it will be after the scan swap, which turns each DFFHQNxN
+# into the larger SDFHxN of the same flavour
+set cell_area 0.0
+set macro_area 0.0
+set keepout_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width [microns [$master getWidth]]
+  set height [microns [$master getHeight]]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $width * $height}]
+    set keepout_area [expr {$keepout_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo) - $width * $height}]
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(L|R|SL)$} [$master getName] -> size vt]} {
+    set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+    set width [microns [$master getWidth]]
+  }
+  set cell_area [expr {$cell_area + $width * $height}]
+}
+
+# Outline. Cells take the target share of what macros and their keep-outs
+# leave. The height must hold, from the strip edge up, a margin of rows under
+# the regfiles, the regfiles, the RAMs and the band of ring pins; where the
+# area gives less, the width shrinks instead, down to four RAMs and two
+# channels. Macros sit on a 2.16 um grid, where rows (0.27) and M4 tracks
+# (0.048) meet, so their pins land on tracks.
+set row_height 0.27
+set site_width 0.054
+set macro_grid 2.16
+set area [expr {$macro_area + $keepout_area + $cell_area / $target_utilization}]
+set min_channel [expr {14.0 + 2 * $macro_halo}]
+set min_width [expr {4 * $ram_width + 2 * $min_channel}]
+set least_ram_y [expr {ceil(($strip_margin + $rf_height + 2 * $macro_halo) / $macro_grid) * $macro_grid}]
+set min_height [expr {$least_ram_y + $ram_height + $ring_pin_band}]
+set width $slice_width
+set height [expr {$area / $width}]
+if {$height < $min_height} {
+  set height $min_height
+  set width [expr {max($min_width, $area / $height)}]
+}
+set width [expr {ceil($width / $site_width) * $site_width}]
+set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
+puts [format "outline %.3f x %.3f um: cells %.1f um2, macros %.1f um2, keep-outs %.1f um2" \
+  $width $height $cell_area $macro_area $keepout_area]
+puts [format "utilization of the area left by macros and keep-outs: %.1f%%" \
+  [expr {100.0 * $cell_area / ($width * $height - $macro_area - $keepout_area)}]]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Descriptor RAMs: two facing pairs across the middle band, flush with the
+# side edges, the backs of the inner two meeting at the middle. Each pair
+# shares the channel between its pin edges. Height beyond the least goes to
+# the strip-edge band, which holds the most logic.
+set ram_y [expr {floor(($height - $ram_height - $ring_pin_band) / $macro_grid) * $macro_grid}]
+set channel [expr {($width - 4 * $ram_width) / 2}]
+set ram_places [list \
+  [list 0.0 MY] \
+  [list [expr {$ram_width + $channel}] R0] \
+  [list [expr {$width / 2}] MY] \
+  [list [expr {$width - $ram_width}] R0]]
+foreach ram $rams place $ram_places {
+  lassign $place x orientation
+  place_macro -macro_name [$ram getName] -location [list $x $ram_y] -orientation $orientation -exact
+}
+
+# Regfiles: facing each other across a channel at the middle of the
+# strip-edge band, right under the RAMs' keep-out
+set rf_y [expr {floor(($ram_y - 2 * $macro_halo - $rf_height) / $macro_grid) * $macro_grid}]
+place_macro -macro_name [$handle_rf getName] \
+  -location [list [expr {$width / 2 - $regfile_channel / 2 - $rf_width}] $rf_y] -orientation MY -exact
+place_macro -macro_name [$chain_rf getName] \
+  -location [list [expr {$width / 2 + $regfile_channel / 2}] $rf_y] -orientation R0 -exact
+foreach inst [concat $rams $regfiles] {
+  $inst setPlacementStatus FIRM
+}
+
+# Pins. The ring enters on the east edge and leaves on the west, each bit
+# of ring_out level with its ring_in bit so that neighbours line up. All
+# other ports face the strip, responses and lookups on the west half and
+# the bind lane, notices and the rest on the east half, with the clock
+# between them.
+set ring_low [expr {$ram_y + $ram_height}]
+set ring_inputs {}
+set ring_pairs {}
+foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
+  if {[string match ring_in_* $bterm]} {
+    lappend ring_inputs $bterm
+    lappend ring_pairs $bterm [string map {ring_in_ ring_out_} $bterm]
+  }
+}
+set_io_pin_constraint -pin_names $ring_inputs -region right:$ring_low-$height
+set_io_pin_constraint -mirrored_pins $ring_pairs
+
+set middle [expr {$width / 2}]
+set lookup_side {}
+set bind_side {}
+foreach bterm [lmap b [$block getBTerms] {$b getName}] {
+  switch -glob $bterm {
+    ring_* - clk {}
+    lk_* - rsp_* {lappend lookup_side $bterm}
+    default {lappend bind_side $bterm}
+  }
+}
+set_io_pin_constraint -pin_names $lookup_side -region bottom:0-[expr {$middle - 1.0}]
+set_io_pin_constraint -pin_names $bind_side -region bottom:[expr {$middle + 1.0}]-$width
+place_pin -pin_name clk -layer [lindex $pin_layers_vertical end] -location [list $middle 0] -force_to_die_boundary
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical
+
+write_db build/srt_slice/1_floorplan.odb
+write_def build/srt_slice/1_floorplan.def

@@ -1,0 +1,38 @@
+# Kit views, slow corner and wire values for every slice stage
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+
+foreach vt {LVT RVT SLVT} {
+  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF,SEQ}_${vt}_SS_nldm_*.lib*]] {
+    read_liberty $lib
+  }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
+source $platform/setRC.tcl
+
+# Constraints, refused where a name in them matches nothing
+proc read_constraints {file} {
+  with_output_to_variable log {read_sdc $file}
+  puts -nonewline $log
+  if {[regexp {not found} $log]} {
+    error "$file names objects that the design lacks"
+  }
+}
+
+# Every endpoint timed
+proc check_constrained {} {
+  with_output_to_variable log {check_setup -unconstrained_endpoints -no_clock -verbose}
+  if {[string trim $log] ne ""} {
+    puts $log
+    error "unconstrained endpoints or unclocked registers"
+  }
+}

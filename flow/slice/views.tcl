@@ -1,0 +1,63 @@
+# Slice views for the top: abstract and a timing model of one corner
+
+# Only the corner named in VIEW_CORNER is loaded. With several corners in one
+# session every model takes the slow corner's clock-to-output, which would
+# hide hold misses at the top.
+set corner $::env(VIEW_CORNER)
+if {$corner ni {SS TT FF}} {
+  error "VIEW_CORNER must be SS, TT or FF, not '$corner'"
+}
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set views build/srt_slice/views
+file mkdir $views
+
+# One library file a group and flavour. Where the kit ships two dates of a
+# file (SIMPLE RVT at FF), the older one is taken, which the sign-off
+# command reads too.
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO OA SIMPLE INVBUF SEQ} {
+    set files [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
+    read_liberty [lindex $files 0]
+  }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
+
+read_db build/srt_slice/6_place.odb
+source $platform/setRC.tcl
+
+# Constraints without the drivers, which would count the clock port's driving
+# cell into every arc, and without the case analysis of scan_en and
+# scan_mode, so that the one model also carries the scan arcs for shift mode
+set sdc_in [open constraints/srt_slice_func.sdc]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set kept {}
+foreach line [split $sdc_text \n] {
+  if {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
+    lappend kept $line
+  }
+}
+set view_sdc $views/srt_slice_views_$corner.sdc
+set sdc_out [open $view_sdc w]
+puts $sdc_out [join $kept \n]
+close $sdc_out
+
+with_output_to_variable log {read_sdc $view_sdc}
+puts -nonewline $log
+if {[regexp {not found} $log]} {
+  error "$view_sdc names objects that the design lacks"
+}
+
+estimate_parasitics -placement
+write_timing_model -library_name srt_slice_$corner -cell_name srt_slice $views/srt_slice_$corner.lib
+
+# Spot check of the corner: clock to the slowest output
+report_checks -path_delay max -to [all_outputs] -format end -group_path_count 5 > $views/srt_slice_$corner.rpt
+report_checks -path_delay min -to [all_outputs] -format end -group_path_count 5 >> $views/srt_slice_$corner.rpt
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/srt_slice.lef
+}
