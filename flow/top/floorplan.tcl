@@ -1,0 +1,124 @@
+# Top floorplan: die from the slice outline, slices, pins
+
+source flow/top/kit.tcl
+source flow/top/settings.tcl
+
+read_verilog build/srt/synth/srt.v
+link_design srt
+read_constraints constraints/srt_func.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Slices by name, u_slice0 .. u_slice7
+array set slices {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_slice(\d+)$} [$inst getName] -> number]} {
+    if {[[$inst getMaster] getName] ne "srt_slice"} {
+      error "[$inst getName] is a [[$inst getMaster] getName], not a srt_slice"
+    }
+    set slices($number) $inst
+  }
+}
+if {[lsort -integer [array names slices]] ne {0 1 2 3 4 5 6 7}} {
+  error "expected slices u_slice0 to u_slice7, found [lsort [array names slices]]"
+}
+set slice_master [$slices(0) getMaster]
+set slice_width [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+
+# The top's own cell area as it will be after the scan swap
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(L|R|SL)$} [$master getName] -> size vt]} {
+    set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Die. Four slices a row with three channels and a margin at each end, all
+# on the site grid. The channels are rounded down so that they stay within
+# the specification's 10 um. The strip takes the top's cells at the target
+# utilization over the die's width and a halo along each slice row, but no
+# less than the floor that routing sets.
+set row_height 0.27
+set site_width 0.054
+set channel [expr {floor($slice_channel / $site_width) * $site_width}]
+set margin [expr {ceil($end_margin / $site_width) * $site_width}]
+set width [expr {2 * $margin + 4 * $slice_width + 3 * $channel}]
+set strip [expr {max($strip_min_height, $cell_area / $target_utilization / $width + 2 * $slice_halo)}]
+set strip [expr {ceil($strip / (2 * $row_height)) * 2 * $row_height}]
+set height [expr {2 * $slice_height + $strip}]
+puts [format "slice %.3f x %.3f um, channel %.3f um, end margin %.3f um" $slice_width $slice_height $channel $margin]
+puts [format "top cells %.1f um2, strip %.3f um (%.1f um at %.0f%% over the die width)" $cell_area $strip \
+  [expr {$cell_area / $target_utilization / $width}] [expr {100 * $target_utilization}]]
+puts [format "die %.3f x %.3f um" $width $height]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Slices. Row A lies north of the strip at R0 (3, 2, 1, 0 from west to east)
+# and row B south of it at R180 (4, 5, 6, 7), so that every slice turns its
+# strip edge to the strip and the ring runs from each ring_out straight
+# across a channel into the next ring_in.
+set row_a_y [expr {$slice_height + $strip}]
+set columns {{3 4} {2 5} {1 6} {0 7}}
+foreach column $columns index {0 1 2 3} {
+  lassign $column north south
+  set x [expr {$margin + $index * ($slice_width + $channel)}]
+  place_inst -name [$slices($north) getName] -location [list $x $row_a_y] -orientation R0 -status FIXED
+  place_inst -name [$slices($south) getName] -location [list $x 0] -orientation R180 -status FIXED
+}
+
+# Every slice on the site and row grid, and inside the die
+set dbu [$block getDbUnitsPerMicron]
+set site_dbu [expr {round($site_width * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+foreach number [lsort [array names slices]] {
+  set box [$slices($number) getBBox]
+  if {[$box xMin] % $site_dbu || [$box yMin] % $row_dbu} {
+    error "u_slice$number is off the placement grid at ([microns [$box xMin]], [microns [$box yMin]])"
+  }
+  if {[$box xMin] < 0 || [$box yMin] < 0 || [microns [$box xMax]] > $width + 1e-6 || [microns [$box yMax]] > $height + 1e-6} {
+    error "u_slice$number lies outside the die"
+  }
+  puts [format "u_slice%s %s at (%.3f, %.3f)" $number [$slices($number) getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+}
+
+# Pins by interface. The west edge holds the dispatcher ports beside row B,
+# clocks, reset, tile events, APB, scan and the command link's control beside
+# the strip, and the link's data beside row A. The AXI master is on the east
+# edge beside the strip.
+set strip_low $slice_height
+set strip_high $row_a_y
+set dispatch {}
+set middle_group {}
+set link {}
+set axi {}
+foreach name [lmap bterm [$block getBTerms] {$bterm getName}] {
+  switch -glob $name {
+    clk {}
+    disp0_* - disp1_* {lappend dispatch $name}
+    cmd_data* {lappend link $name}
+    axi_* {lappend axi $name}
+    default {lappend middle_group $name}
+  }
+}
+set_io_pin_constraint -pin_names $dispatch -region left:1.0-[expr {$strip_low - 1.0}]
+set_io_pin_constraint -pin_names $middle_group -region left:$strip_low-$strip_high
+set_io_pin_constraint -pin_names $link -region left:[expr {$strip_high + 1.0}]-[expr {$height - 1.0}]
+set_io_pin_constraint -pin_names $axi -region right:[expr {$strip_low - 10.0}]-[expr {$strip_high + 10.0}]
+place_pin -pin_name clk -layer $clock_pin_layer -location [list 0 [expr {($strip_low + $strip_high) / 2}]] -force_to_die_boundary
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+write_db build/srt/1_floorplan.odb
+write_def build/srt/1_floorplan.def

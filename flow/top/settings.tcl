@@ -1,0 +1,79 @@
+# Top layout settings, by stage
+
+# Floorplan
+set slice_channel 10.0
+set end_margin 9.0
+set slice_halo 2.0
+set target_utilization 0.50
+
+# The strip's least height is set by routing, not by its cells: global
+# routes of the placed top overflowed 1.0% of the die with a strip of 36 um,
+# 0.5% at 40.5 um and 0.1% at 45 um
+set strip_min_height 45.0
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set clock_pin_layer M6
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Taps
+set tap_distance 25
+
+# Power grid
+set strip_supply_layer M5
+set strip_supply_width 0.12
+set strip_supply_pitch 2.7
+set mesh_width 1.6
+set mesh_pitch_m8 10.8
+set mesh_pitch_m9 10.0
+set bump_site_pitch 25.0
+set bump_pad 16.0
+set bump_points 5
+
+# Scan
+set core_scan_chains 7
+set core_scan_first 32
+set apb_scan_chain 39
+
+# Placement
+set placement_density 0.60
+
+# Registers that stand by each slice, in a band of the strip along its edge:
+# generate scopes numbered by slice, and flat vectors with their bits a slice
+set slice_band_depth 5.0
+set by_slice_scopes {u_cmd.g_lane u_range.g_capture u_xbar.g_route u_xbar.g_capture}
+set by_slice_vectors {
+  slice_rst_n_q 1
+  u_cmd.bind_valid 1
+  u_cmd.credit_return_q 1
+  u_range.notice_valid_q 1
+  u_xbar.lk_valid 1
+  u_xbar.fill_seen_q 1
+  u_xbar.capture_valid_q 1
+  u_xbar.capture_port_q 1
+  u_xbar.capture_tag_q 4
+  u_xbar.capture_status_q 3
+  u_xbar.capture_select_q 2
+  u_epoch.drain_valid 1
+  u_epoch.drain_epoch 4
+  u_epoch.done_valid_q 1
+  u_epoch.done_epoch_q 4
+}
+
+# Registers kept beside one slice pin, in a box of the given size off the
+# slice's edge: the ring's return check takes the last slice's ring_out
+set pin_box_size 10.0
+set by_pin_registers {
+  u_ring.ring_error u_slice7 ring_out_valid
+}
+
+# Drop estimate at the typical corner. Until its own run gives its power,
+# each slice counts at 45 mW: 30 mW of logic, read from the placed slice at
+# the typical corner with an input activity of 0.2 and no clock tree, and
+# the specification's 2.5 mW for each of its six SRAMs.
+set ir_supply 0.70
+set ir_input_activity 0.2
+set ir_source_size 1.6
+set slice_power_estimate 0.045

@@ -1,0 +1,75 @@
+# Slice views and the top's layout through placement, for the Makefile.
+# Uses SLICE, TOP, SUMS, LOGS, FORCE and LAYOUT from it and from tools/tools.mk.
+
+VIEWS := $(SLICE)/views
+TOP_SUMS := $(TOP)/sums
+TOP_LOGS := $(TOP)/logs
+TOP_KIT := flow/top/kit.tcl flow/top/settings.tcl flow/slice/kit.tcl $(VIEWS)/srt_slice.lef $(VIEWS)/srt_slice_SS.lib
+TOP_SDC := constraints/srt_func.sdc
+VIEW_CORNERS := SS TT FF
+
+.PHONY: slice-views top-floorplan top-taps top-pdn top-scan top-global-place top-place top-picture top-ir early-top-place
+
+# Slice views: the abstract, and one timing model a corner, each corner in
+# a session of its own
+slice-views: $(VIEWS)/srt_slice.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/srt_slice_$(corner).lib)
+
+$(foreach corner,$(VIEW_CORNERS),$(SUMS)/views_$(corner).sum): flow/slice/views.tcl constraints/srt_slice_func.sdc $(SLICE)/6_place.odb
+
+$(VIEWS)/srt_slice_%.lib: $(SUMS)/views_%.sum
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=$* $(LAYOUT) flow/slice/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+	  || (tail -20 $(LOGS)/views_$*.log; exit 1)
+
+$(VIEWS)/srt_slice.lef: $(VIEWS)/srt_slice_SS.lib
+
+# Top layout, one database per stage, each rerun when its inputs' content changes
+top-floorplan: $(TOP)/1_floorplan.odb
+top-taps: $(TOP)/2_taps.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-scan: $(TOP)/4_scan.odb
+top-global-place: $(TOP)/5_global_place.odb
+top-place: $(TOP)/6_place.odb
+
+$(TOP_SUMS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_SUMS)/floorplan.sum: flow/top/floorplan.tcl $(TOP_KIT) $(TOP_SDC) $(TOP)/synth/srt.v
+$(TOP_SUMS)/taps.sum: flow/top/taps.tcl $(TOP_KIT) $(TOP)/1_floorplan.odb
+$(TOP_SUMS)/pdn.sum: flow/top/pdn.tcl $(TOP_KIT) $(TOP)/2_taps.odb
+$(TOP_SUMS)/scan_swap.sum: flow/top/scan_swap.tcl $(TOP_KIT) $(TOP)/3_pdn.odb
+$(TOP_SUMS)/global_place.sum: flow/top/global_place.tcl $(TOP_KIT) $(TOP_SDC) $(TOP)/4_scan.odb
+$(TOP_SUMS)/place.sum: flow/top/place.tcl $(TOP_KIT) $(TOP_SDC) $(TOP)/5_global_place.odb
+
+$(TOP)/1_floorplan.odb: $(TOP_SUMS)/floorplan.sum
+$(TOP)/2_taps.odb: $(TOP_SUMS)/taps.sum
+$(TOP)/3_pdn.odb: $(TOP_SUMS)/pdn.sum
+$(TOP)/4_scan.odb: $(TOP_SUMS)/scan_swap.sum
+$(TOP)/5_global_place.odb: $(TOP_SUMS)/global_place.sum
+$(TOP)/6_place.odb: $(TOP_SUMS)/place.sum
+
+$(TOP)/%.odb:
+	@mkdir -p $(TOP_LOGS)
+	$(LAYOUT) flow/top/$(basename $(notdir $<)).tcl > $(TOP_LOGS)/$(basename $(notdir $<)).log 2>&1 \
+	  || (tail -20 $(TOP_LOGS)/$(basename $(notdir $<)).log; exit 1)
+
+# Picture of the placed top. The router draws none, so OpenROAD's GUI draws
+# it on an offscreen display.
+top-picture: $(TOP)/6_place.png
+
+$(TOP)/6_place.png: $(TOP)/6_place.odb flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
+	  || (tail -20 $(TOP_LOGS)/picture.log; exit 1)
+
+# Static drop of the placed top at the typical corner, fed at the bump points
+top-ir: $(TOP)/reports/ir_summary.txt
+
+$(TOP)/reports/ir_summary.txt: $(TOP)/6_place.odb flow/top/ir.tcl flow/top/settings.tcl $(VIEWS)/srt_slice_TT.lib
+	$(LAYOUT) flow/top/ir.tcl > $(TOP_LOGS)/ir.log 2>&1 || (tail -20 $(TOP_LOGS)/ir.log; exit 1)
+	@grep -E "^Net|Percentage drop" $@
+
+# Constraints and taps of the placed top
+early-top-place: $(TOP)/6_place.odb
+	signoff run signoff/srt.toml --early $(TOP)/6_place.def
