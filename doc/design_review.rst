@@ -97,7 +97,7 @@ slice, or cell counts. The table lists coverage, not results. Results are kept i
        fanout need about 550 ps at SLVT and miss by about 100 ps at LVT.
      - medium
      - The settled flags are looked up and registered in their own stage (L2 and B3). A lookup
-       takes seven cycles of the ten allowed.
+       takes nine cycles of the ten allowed, with a route and a capture register beside each slice.
      - placed slice timing at SS, ``lookup_latency_cycles`` from ``srt_tb +test=workload``
    * - 10
      - Macros take 3,371 um\ :sup:`2` and pin channels about 350 of a 100 by 95 um slice, leaving

@@ -266,21 +266,23 @@ each RETRY in ``RETRY_COUNT``.
 Latency
 -------
 
-A lookup without contention is answered seven cycles after the edge at which it was taken: taken at
-edge ``A``, its response is valid in cycle ``A+7``. A testbench that samples both at rising edges
-sees the handshake at edge ``A`` and ``rsp_valid`` at edge ``A+8``, and counts this as 7.
+A lookup without contention is answered nine cycles after the edge at which it was taken: taken at
+edge ``A``, its response is valid in cycle ``A+9``. A testbench that samples both at rising edges
+sees the handshake at edge ``A`` and ``rsp_valid`` at edge ``A+10``, and counts this as 9.
 
 ==========  ==============================================================
 Edge        Register loaded
 ==========  ==============================================================
 A           request queue at the port
-A+1         grant and route register, which drives the slice's lookup input
-A+2         slice lookup input register (L0)
-A+3         chain regfile read at the slot's row (L1)
-A+4         chain data and its four entries' settled flags (L2)
-A+5         version picked, descriptor RAMs read at its entry (L3)
-A+6         RAM data into the slice response register (L4)
-A+7         port output register, ``rsp_valid`` high in cycle A+7
+A+1         grant register at the west end of the strip
+A+2         route register beside the slice, which drives the slice's lookup input
+A+3         slice lookup input register (L0)
+A+4         chain regfile read at the slot's row (L1)
+A+5         chain data and its four entries' settled flags (L2)
+A+6         version picked, descriptor RAMs read at its entry (L3)
+A+7         RAM data into the slice response register (L4)
+A+8         response capture register beside the slice
+A+9         port output register, ``rsp_valid`` high in cycle A+9
 ==========  ==============================================================
 
 A lookup is without contention when it meets none of these:
@@ -292,12 +294,12 @@ A lookup is without contention when it meets none of these:
 * an entry whose descriptor is still being fetched
 
 Each of the first four costs the lookup one or more turns at its port, and the last adds the
-L2's read time. The specification's bound for a lookup without contention is 10 cycles, so three
-cycles are spare.
+L2's read time. The specification's bound for a lookup without contention is 10 cycles, so one
+cycle is spare.
 
 Lookups that meet contention are retried inside the block and never show as RETRY at the pins. A
 lookup that finds its entry still being fetched waits for that slice's next fill and is answered
-once the descriptor is written. Responses to ERROR on a not-live epoch take the same seven cycles.
+once the descriptor is written. Responses to ERROR on a not-live epoch take the same nine cycles.
 
 
 L2 reads

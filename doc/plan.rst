@@ -362,26 +362,28 @@ Flop tables
 Lookup latency
 ==============
 
-A lookup without contention takes seven cycles from the edge at which the port takes it to the
+A lookup without contention takes nine cycles from the edge at which the port takes it to the
 output register. Each cycle's work and its main timing load:
 
 =====  ======================  =======================================================================
 Edge   Register                Work in the cycle before, and its load
 =====  ======================  =======================================================================
 A      request queue           port input, 365 ps of the period outside the block
-A+1    grant and route         pick per port, the two ports never on one slice, route across up to
-                               400 um of strip to the registers by the slice
-A+2    slice L0                up to 250 um from the route register to the slice pins
-A+3    chain regfile read      row address into the macro
-A+4    slice L2                regfile output (240 ps), settled-flag lookup
-A+5    RAM read                version pick, entry state, RAM address fan-out
-A+6    slice L4                RAM output (240 ps) into the response register
-A+7    port output             up to 450 um of strip and the OR merge of eight slices
+A+1    grant                   pick per port, the two ports never on one slice
+A+2    route                   across up to 400 um of strip to the register beside the slice
+A+3    slice L0                a few um from the route register to the slice pins
+A+4    chain regfile read      row address into the macro
+A+5    slice L2                regfile output (240 ps), settled-flag lookup
+A+6    RAM read                version pick, entry state, RAM address fan-out
+A+7    slice L4                RAM output (240 ps) into the response register
+A+8    response capture        slice pins into the register beside the slice
+A+9    port output             up to 450 um of strip and the OR merge of eight slices
 =====  ======================  =======================================================================
 
-This leaves three cycles of the ten-cycle bound. If placed timing of the merge misses, a merge
-register by the middle of the strip can take one of them. That would change the latency in the
-interface description to eight cycles.
+The plan's seven cycles had neither the route register nor the capture register. Both were
+added because every top-to-slice and slice-to-top signal is registered at the strip beside its
+slice, which keeps each wire of the strip within one cycle at SS. This leaves one cycle of the
+ten-cycle bound.
 
 
 Sizes
