@@ -14,7 +14,7 @@ RTL := rtl/srt_pkg.sv $(filter-out rtl/srt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SLICE_KIT := flow/slice/kit.tcl flow/slice/settings.tcl
 SLICE_SDC := constraints/srt_slice_func.sdc
 
-.PHONY: all test synth-slice synth-top floorplan taps pdn scan global-place place slice-place \
+.PHONY: all test test-flow synth-slice synth-top floorplan taps pdn scan global-place place slice-place \
         check-floorplan check-floorplan-bad check-guards-bad equiv-slice equiv-slice-synth equiv-slice-placed \
         equiv-top-synth early-slice early-top \
         model bench clean-slice FORCE
@@ -130,10 +130,13 @@ bench:
 	sh tb/run.sh
 
 # What CI runs on every landing, beside the sign-off command's own groups
-test: equiv-slice check-floorplan check-floorplan-bad check-guards-bad early-slice
+test:
+	bash tests/ci.sh
+
+test-flow: equiv-slice check-floorplan check-floorplan-bad check-guards-bad early-slice
 
 # Slice views and the top's layout
--include flow/top/top.mk
+include flow/top/top.mk
 
 # Later stages, not written yet: each fails until it is
 LATER := cts route finish top-cts top-route top-finish signoff

@@ -1,0 +1,53 @@
+# Slice partition: sign-off configuration
+include = "signoff/srt_slice.limits.toml"
+design = "designs/srt_slice.json"
+
+[files]
+synth = "build/srt_slice/synth/srt_slice.v"
+def = "build/srt_slice/final.def"
+gds = "build/srt_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srt_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srt_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# Port budgets, one set for all eight placements (specification, Slice port budgets).
+# The responses run through the merge of all eight slices and get more time outside.
+[[timing.port]]
+name = ["rsp_valid", "rsp_port", "rsp_tag*", "rsp_status*", "rsp_data*"]
+modes = ["func"]
+output_ns = [-0.020, 0.650]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [-0.020, 0.500]
+output_ns = [-0.020, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the scan outputs low"
