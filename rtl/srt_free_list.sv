@@ -28,24 +28,54 @@ module srt_free_list
   logic [N_ENTRIES-1:0] taken_mask;
 
   // Group find-first
+  localparam int SPAN = 1 << INDEX_W;
+
   logic [GROUPS-1:0]  group_any_d;
   logic [INDEX_W-1:0] group_index_d [GROUPS];
   logic [GROUPS-1:0]  group_any_q;
   logic [INDEX_W-1:0] group_index_q [GROUPS];
 
-  always_comb begin
-    for (int group = 0; group < GROUPS; group++) begin
-      group_any_d[group] = 1'b0;
-      group_index_d[group] = '0;
-      for (int bit_index = GROUP_SIZE - 1; bit_index >= 0; bit_index--) begin
-        if (group * GROUP_SIZE + bit_index < N_ENTRIES) begin
-          if (free_q[group * GROUP_SIZE + bit_index]) begin
-            group_any_d[group] = 1'b1;
-            group_index_d[group] = INDEX_W'(bit_index);
-          end
+  // Lowest set bit in two levels: the first set bit of each octet, then the first octet that
+  // has one, so the depth grows with the log of the group and not with its size
+  localparam int OCTETS = SPAN / 8;
+
+  function automatic logic [INDEX_W:0] first_free(input logic [SPAN-1:0] bits);
+    logic [OCTETS-1:0]  octet_any;
+    logic [OCTETS-1:0]  octet_first;
+    logic [2:0]         octet_index [OCTETS];
+    logic [INDEX_W-1:0] index;
+    for (int octet = 0; octet < OCTETS; octet++) begin
+      octet_any[octet] = |bits[8 * octet +: 8];
+      octet_index[octet] = '0;
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        if (bits[8 * octet + bit_index]) begin
+          octet_index[octet] = 3'(bit_index);
         end
       end
     end
+    for (int octet = 0; octet < OCTETS; octet++) begin
+      octet_first[octet] = octet_any[octet] & ~|(octet_any & OCTETS'((1 << octet) - 1));
+    end
+    index = '0;
+    for (int octet = 0; octet < OCTETS; octet++) begin
+      index = index | ({INDEX_W{octet_first[octet]}} & {(INDEX_W - 3)'(octet), octet_index[octet]});
+    end
+    first_free = {|octet_any, index};
+  endfunction
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic [SPAN-1:0] members;
+
+    always_comb begin
+      members = '0;
+      for (int bit_index = 0; bit_index < GROUP_SIZE; bit_index++) begin
+        if (group * GROUP_SIZE + bit_index < N_ENTRIES) begin
+          members[bit_index] = free_q[group * GROUP_SIZE + bit_index];
+        end
+      end
+    end
+
+    assign {group_any_d[group], group_index_d[group]} = first_free(members);
   end
 
   always_ff @(posedge clk) begin

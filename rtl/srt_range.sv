@@ -1,8 +1,8 @@
-// Range builder and AXI read master. Allocation notices wait in one FIFO per lane, each
-// marked at capture when its handle is one more than the lane's previous one within the
-// same 4 KB page, so a head and the marked notices behind it leave as one INCR burst. The
-// burst table by ARID turns each R beat into a ring word, and the AXI keeper at the bottom
-// has its own reset, so that bursts started before a core reset can finish.
+// Range builder and AXI read master. Allocation notices wait in one FIFO per lane, and one
+// head a cycle is taken into the open burst, which grows while each handle is one more than
+// the last, within one 4 KB page and MAX_BURST beats, and otherwise closes into the AR
+// register. The burst table by ARID turns each R beat into a ring word, and the AXI keeper at
+// the bottom has its own reset, so that bursts started before a core reset can finish.
 module srt_range
   import srt_pkg::*;
 (
@@ -60,25 +60,42 @@ module srt_range
   localparam int SPOT_W = ENTRY_W + ROW_W;
 
   typedef struct packed {
-    logic                     joins;
     logic [ROW_W-1:0]         row;
     logic [ENTRY_W-1:0]       entry;
     logic [ADDR_HANDLE_W-1:0] handle;
   } notice_t;
 
-  // Notice capture beside each slice. The capture register also holds the lane's previous
-  // handle, which the new one is compared with.
+  // Whether a handle is the one after another. The bits in which they differ must be a run of
+  // ones from bit 0, and the older handle must hold ones below the top of that run and a zero
+  // at its top. This needs no carry chain. A wrap to zero does not count, which only ends a
+  // burst early.
+  function automatic logic follows(input logic [ADDR_HANDLE_W-1:0] next,
+                                   input logic [ADDR_HANDLE_W-1:0] value);
+    logic [ADDR_HANDLE_W:0]   flips;
+    logic [ADDR_HANDLE_W-1:0] run_ok;
+    logic [ADDR_HANDLE_W-1:0] value_ok;
+    flips = {1'b0, next ^ value};
+    for (int index = 0; index < ADDR_HANDLE_W; index++) begin
+      run_ok[index] = flips[index] | ~flips[index + 1];
+      value_ok[index] = ~flips[index] | (value[index] == flips[index + 1]);
+    end
+    follows = flips[0] & (&run_ok) & (&value_ok);
+  endfunction
+
+  function automatic logic [N_SLICES-1:0] first_lane(input logic [N_SLICES-1:0] bits);
+    for (int index = 0; index < N_SLICES; index++) begin
+      first_lane[index] = bits[index] & ~|(bits & N_SLICES'((1 << index) - 1));
+    end
+  endfunction
+
+  // Notice capture beside each slice. The wire from the slice takes most of the cycle, so the
+  // notice is registered as it comes and every decision waits for the next stage.
   logic    [N_SLICES-1:0] notice_valid_q;
   notice_t [N_SLICES-1:0] notice_q;
 
   for (genvar lane = 0; lane < N_SLICES; lane++) begin : g_capture
-    logic                     capture_clk;
-    logic [ADDR_HANDLE_W-1:0] handle;
-    logic [6:0]               page_offset;
-    notice_t                  word_q;
-
-    assign handle = alloc_handle[lane][ADDR_HANDLE_W-1:0];
-    assign page_offset = desc_base[11:5] + handle[6:0];
+    logic    capture_clk;
+    notice_t word_q;
 
     srt_clock_gate u_capture_gate (
       .clk        (clk),
@@ -88,10 +105,9 @@ module srt_range
     );
 
     always_ff @(posedge capture_clk) begin
-      word_q.joins <= (handle == word_q.handle + 1'b1) & (page_offset != 7'd0);
       word_q.row <= alloc_row[lane];
       word_q.entry <= alloc_entry[lane];
-      word_q.handle <= handle;
+      word_q.handle <= alloc_handle[lane][ADDR_HANDLE_W-1:0];
     end
 
     assign notice_q[lane] = word_q;
@@ -105,14 +121,10 @@ module srt_range
     end
   end
 
-  // Notice FIFOs and the burst each head could start
-  logic [N_SLICES-1:0]                        lane_ready;
-  logic [N_SLICES-1:0][PTR_W-1:0]             read_ptr;
-  logic [N_SLICES-1:0][3:0]                   run_length;
-  logic [N_SLICES-1:0][DEPTH-1:0][SPOT_W-1:0] lane_spots;
-  logic [N_SLICES-1:0][ADDR_HANDLE_W-1:0]     lane_head;
-  logic [N_SLICES-1:0]                        pop;
-  logic [3:0]                                 pop_length;
+  // Notice FIFOs
+  logic    [N_SLICES-1:0] lane_ready;
+  logic    [N_SLICES-1:0] pop;
+  notice_t [N_SLICES-1:0] lane_head;
 
   for (genvar lane = 0; lane < N_SLICES; lane++) begin : g_fifo
     notice_t [DEPTH-1:0] words;
@@ -122,7 +134,6 @@ module srt_range
     logic    [PTR_W:0]   count_next;
     logic                ready_q;
     logic                push;
-    logic    [DEPTH-1:0] chain;
 
     assign push = notice_valid_q[lane];
 
@@ -142,28 +153,11 @@ module srt_range
       end
 
       assign words[slot] = word_q;
-      assign lane_spots[lane][slot] = {word_q.entry, word_q.row};
     end
 
-    // Notices behind the head that join it, up to MAX_BURST in all
-    assign chain[0] = 1'b1;
-    for (genvar step = 1; step < DEPTH; step++) begin : g_chain
-      assign chain[step] = chain[step-1] & (count_q > (PTR_W + 1)'(step))
-                         & words[PTR_W'(read_ptr_q + PTR_W'(step))].joins
-                         & (max_burst > 4'(step));
-    end
-
-    always_comb begin
-      run_length[lane] = 4'd0;
-      for (int step = 0; step < DEPTH; step++) begin
-        run_length[lane] = run_length[lane] + 4'(chain[step]);
-      end
-    end
-
-    assign count_next = count_q + (PTR_W + 1)'(push) - (pop[lane] ? run_length[lane] : 4'd0);
+    assign count_next = count_q + (PTR_W + 1)'(push) - (PTR_W + 1)'(pop[lane]);
     assign lane_ready[lane] = ready_q;
-    assign read_ptr[lane] = read_ptr_q;
-    assign lane_head[lane] = words[read_ptr_q].handle;
+    assign lane_head[lane] = words[read_ptr_q];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -176,7 +170,7 @@ module srt_range
           write_ptr_q <= write_ptr_q + 1'b1;
         end
         if (pop[lane]) begin
-          read_ptr_q <= read_ptr_q + PTR_W'(run_length[lane]);
+          read_ptr_q <= read_ptr_q + 1'b1;
         end
         count_q <= count_next;
         ready_q <= count_next != '0;
@@ -184,58 +178,16 @@ module srt_range
     end
   end
 
-  // Lane choice, round robin
-  logic [PTR_W-1:0]    turn_q;
-  logic [N_SLICES-1:0] ahead;
-  logic [N_SLICES-1:0] lane_onehot;
-  logic [PTR_W-1:0]    lane;
-  logic                lane_any;
-
-  function automatic logic [N_SLICES-1:0] first_lane(input logic [N_SLICES-1:0] bits);
-    first_lane = bits & ~(bits - 1'b1);
-  endfunction
-
-  assign ahead = lane_ready & ({N_SLICES{1'b1}} << turn_q);
-  assign lane_onehot = (|ahead) ? first_lane(ahead) : first_lane(lane_ready);
-  assign lane_any = |lane_ready;
-
-  always_comb begin
-    lane = '0;
-    for (int index = 0; index < N_SLICES; index++) begin
-      lane = lane | (PTR_W'(index) & {PTR_W{lane_onehot[index]}});
-    end
-  end
-
-  // ID offer and AR credits
+  // ID offer
   logic [N_IDS-1:0]    id_busy_q;
   logic                offer_valid_q;
   logic [AXI_ID_W-1:0] offer_id_q;
   logic [1:0]          ar_credit_q;
   logic                ar_taken_q;
-  logic                fire;
+  logic [N_IDS-1:0]    id_free;
+  logic                ar_ok;
 
-  assign fire = rst_n & lane_any & offer_valid_q & (ar_credit_q != 2'd0);
-  logic [ADDR_HANDLE_W-1:0]           head_handle;
-  logic [PTR_W-1:0]                   head_slot;
-  logic [DEPTH-1:0][SPOT_W-1:0]       head_spots;
-
-  assign pop = fire ? lane_onehot : '0;
-
-  always_comb begin
-    pop_length = '0;
-    head_handle = '0;
-    head_slot = '0;
-    head_spots = '0;
-    for (int index = 0; index < N_SLICES; index++) begin
-      pop_length = pop_length | (run_length[index] & {4{lane_onehot[index]}});
-      head_handle = head_handle | (lane_head[index] & {ADDR_HANDLE_W{lane_onehot[index]}});
-      head_slot = head_slot | (read_ptr[index] & {PTR_W{lane_onehot[index]}});
-      head_spots = head_spots | (lane_spots[index] & {DEPTH*SPOT_W{lane_onehot[index]}});
-    end
-  end
-
-
-  logic [N_IDS-1:0] id_free;
+  assign ar_ok = offer_valid_q & (ar_credit_q != 2'd0);
 
   always_comb begin
     id_free = ~id_busy_q;
@@ -258,6 +210,175 @@ module srt_range
     end
   end
 
+  // Lane choice, one head a cycle. The lane taken last keeps its turn for up to MAX_BURST
+  // notices in a row, so that the round robin does not split a run of consecutive handles.
+  logic                taken_valid_q;
+  logic                take_ready;
+  logic                take;
+  logic                stay;
+  logic                stay_q;
+  logic [3:0]          run_q;
+  logic [3:0]          run_next;
+  logic [N_SLICES-1:0] last_lane_q;
+  logic [N_SLICES-1:0] after_q;
+  logic [N_SLICES-1:0] ahead;
+  logic [N_SLICES-1:0] grant;
+  logic [PTR_W-1:0]    grant_lane;
+  notice_t             grant_notice;
+
+  assign ahead = lane_ready & after_q;
+  assign stay = stay_q & (|(lane_ready & last_lane_q));
+  assign take = (|lane_ready) & take_ready;
+  assign pop = take ? grant : '0;
+  assign run_next = stay ? run_q + 4'd1 : 4'd1;
+
+  always_comb begin
+    if (stay) begin
+      grant = last_lane_q;
+    end else if (|ahead) begin
+      grant = first_lane(ahead);
+    end else begin
+      grant = first_lane(lane_ready);
+    end
+
+    grant_lane = '0;
+    grant_notice = '0;
+    for (int index = 0; index < N_SLICES; index++) begin
+      grant_lane = grant_lane | (PTR_W'(index) & {PTR_W{grant[index]}});
+      grant_notice = grant_notice | (lane_head[index] & {$bits(notice_t){grant[index]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_lane_q <= '0;
+      after_q <= '1;
+      run_q <= '0;
+      stay_q <= 1'b0;
+    end else if (take) begin
+      last_lane_q <= grant;
+      for (int index = 0; index < N_SLICES; index++) begin
+        after_q[index] <= |(grant & N_SLICES'((1 << index) - 1));
+      end
+      run_q <= run_next;
+      stay_q <= run_next < max_burst;
+    end
+  end
+
+  // Taken notice
+  logic             taken_clk;
+  logic [PTR_W-1:0] taken_lane_q;
+  notice_t          taken_q;
+
+  srt_clock_gate u_taken_gate (
+    .clk        (clk),
+    .enable     (take),
+    .test_enable(scan_mode),
+    .gated_clk  (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk) begin
+    taken_lane_q <= grant_lane;
+    taken_q <= grant_notice;
+  end
+
+  // Open burst. The taken notice extends it when it comes from the same lane with the next
+  // handle, in the same page and within MAX_BURST. Otherwise the burst closes into the burst
+  // register, as it also does in a cycle with no notice, and the notice opens the next one.
+  logic                         open_valid_q;
+  logic [PTR_W-1:0]             open_lane_q;
+  logic [3:0]                   open_length_q;
+  logic [ADDR_HANDLE_W-1:0]     open_handle_q;
+  logic [ADDR_HANDLE_W-1:0]     open_last_q;
+  logic                         open_page_end_q;
+  logic [DEPTH-1:0][SPOT_W-1:0] open_spots;
+  logic                         extend;
+  logic                         start;
+  logic                         fire;
+  logic                         open_clk;
+  logic                         last_clk;
+
+  assign extend = taken_valid_q & open_valid_q & (taken_lane_q == open_lane_q)
+                & follows(taken_q.handle, open_last_q) & ~open_page_end_q
+                & (open_length_q < max_burst);
+  assign start = taken_valid_q & ~extend & (~open_valid_q | ar_ok);
+  assign fire = rst_n & open_valid_q & ~extend & ar_ok;
+
+  // A new head is taken while the open burst can close, without waiting for the compare of
+  // the taken notice, which keeps the compare off the FIFO pointers. While the AR side is
+  // full, a taken notice that extends the burst still leaves, and no head follows it.
+  assign take_ready = ~taken_valid_q | ~open_valid_q | ar_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_valid_q <= 1'b0;
+    end else if (take_ready) begin
+      taken_valid_q <= take;
+    end else if (extend) begin
+      taken_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_valid_q <= 1'b0;
+      open_lane_q <= '0;
+      open_length_q <= '0;
+    end else if (start) begin
+      open_valid_q <= 1'b1;
+      open_lane_q <= taken_lane_q;
+      open_length_q <= 4'd1;
+    end else if (extend) begin
+      open_length_q <= open_length_q + 4'd1;
+    end else if (fire) begin
+      open_valid_q <= 1'b0;
+    end
+  end
+
+  srt_clock_gate u_open_gate (
+    .clk        (clk),
+    .enable     (start),
+    .test_enable(scan_mode),
+    .gated_clk  (open_clk)
+  );
+
+  always_ff @(posedge open_clk) begin
+    open_handle_q <= taken_q.handle;
+  end
+
+  // The page ends after this notice when its offset in the page, DESC_BASE[11:5] plus
+  // handle[6:0], is all ones, so the adder is replaced by a compare with ~DESC_BASE[11:5].
+  srt_clock_gate u_last_gate (
+    .clk        (clk),
+    .enable     (start | extend),
+    .test_enable(scan_mode),
+    .gated_clk  (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    open_last_q <= taken_q.handle;
+    open_page_end_q <= taken_q.handle[6:0] == ~desc_base[11:5];
+  end
+
+  for (genvar spot = 0; spot < DEPTH; spot++) begin : g_spot
+    logic              spot_clk;
+    logic [SPOT_W-1:0] spot_q;
+
+    srt_clock_gate u_spot_gate (
+      .clk        (clk),
+      .enable     (spot == 0 ? start : extend & (open_length_q == 4'(spot))),
+      .test_enable(scan_mode),
+      .gated_clk  (spot_clk)
+    );
+
+    always_ff @(posedge spot_clk) begin
+      spot_q <= {taken_q.entry, taken_q.row};
+    end
+
+    assign open_spots[spot] = spot_q;
+  end
+
+  // AR credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ar_credit_q <= 2'd2;
@@ -270,7 +391,6 @@ module srt_range
 
   // Burst register
   logic                     burst_valid_q;
-  logic [PTR_W-1:0]         burst_lane_q;
   logic [AXI_ID_W-1:0]      burst_id_q;
   logic [3:0]               burst_length_q;
   logic [ADDR_HANDLE_W-1:0] burst_handle_q;
@@ -284,56 +404,36 @@ module srt_range
   );
 
   always_ff @(posedge burst_clk) begin
-    burst_lane_q <= lane;
     burst_id_q <= offer_id_q;
-    burst_length_q <= pop_length;
-    burst_handle_q <= head_handle;
+    burst_length_q <= open_length_q;
+    burst_handle_q <= open_handle_q;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       burst_valid_q <= 1'b0;
-      turn_q <= '0;
     end else begin
       burst_valid_q <= fire;
-      if (fire) begin
-        turn_q <= lane + 1'b1;
-      end
     end
   end
 
-  // The slice gets one credit back for each notice that leaves. The first credit of a
-  // burst goes out on the edge of the pop, because the credit loop sets a lane's notice
-  // rate. The rest of a burst of n is owed from the burst register and sent one a cycle.
-  for (genvar index = 0; index < N_SLICES; index++) begin : g_credit
-    logic       owed_more;
-    logic       owed_sent;
-    logic [3:0] owed_q;
-
-    assign owed_more = burst_valid_q & (burst_lane_q == PTR_W'(index));
-    assign owed_sent = ~pop[index] & (owed_q != 4'd0);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        owed_q <= '0;
-        alloc_credit[index] <= 1'b0;
-      end else begin
-        owed_q <= owed_q + (owed_more ? burst_length_q - 1'b1 : 4'd0) - 4'(owed_sent);
-        alloc_credit[index] <= pop[index] | (owed_q != 4'd0);
-      end
+  // A credit goes back to the slice as each notice leaves its FIFO
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_credit <= '0;
+    end else begin
+      alloc_credit <= pop;
     end
   end
 
-  // Burst table: the lane, its first FIFO slot and the lane's FIFO words, by ARID
-  logic [N_IDS-1:0][PTR_W-1:0]              table_lane;
-  logic [N_IDS-1:0][PTR_W-1:0]              table_slot;
-  logic [N_IDS-1:0][DEPTH-1:0][SPOT_W-1:0]  table_spots;
+  // Burst table: the lane and the open burst's targets, by ARID
+  logic [N_IDS-1:0][PTR_W-1:0]             table_lane;
+  logic [N_IDS-1:0][DEPTH-1:0][SPOT_W-1:0] table_spots;
 
   for (genvar id = 0; id < N_IDS; id++) begin : g_table
-    logic                          table_clk;
-    logic [PTR_W-1:0]              lane_q;
-    logic [PTR_W-1:0]              slot_q;
-    logic [DEPTH-1:0][SPOT_W-1:0]  spots_q;
+    logic                         table_clk;
+    logic [PTR_W-1:0]             lane_q;
+    logic [DEPTH-1:0][SPOT_W-1:0] spots_q;
 
     srt_clock_gate u_table_gate (
       .clk        (clk),
@@ -343,13 +443,11 @@ module srt_range
     );
 
     always_ff @(posedge table_clk) begin
-      lane_q <= lane;
-      slot_q <= head_slot;
-      spots_q <= head_spots;
+      lane_q <= open_lane_q;
+      spots_q <= open_spots;
     end
 
     assign table_lane[id] = lane_q;
-    assign table_slot[id] = slot_q;
     assign table_spots[id] = spots_q;
   end
 
@@ -361,12 +459,16 @@ module srt_range
   logic [AXI_DATA_W-1:0]        beat_data_q;
   logic                         beat_run;
   logic [N_IDS-1:0][PTR_W-1:0]  beat_count_q;
-  logic [PTR_W-1:0]             beat_slot;
+  logic [N_IDS-1:0][SPOT_W-1:0] id_spot;
   logic [SPOT_W-1:0]            beat_spot;
 
   assign beat_run = beat_valid_q & rst_n;
-  assign beat_slot = table_slot[beat_id_q] + beat_count_q[beat_id_q];
-  assign beat_spot = table_spots[beat_id_q][beat_slot];
+
+  for (genvar id = 0; id < N_IDS; id++) begin : g_id_spot
+    assign id_spot[id] = table_spots[id][beat_count_q[id]];
+  end
+
+  assign beat_spot = id_spot[beat_id_q];
 
   assign ring_valid = beat_run;
   assign ring_slice = table_lane[beat_id_q];
