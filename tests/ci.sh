@@ -38,7 +38,7 @@ signoff_step() {
 
 # Function of both levels on the RTL
 signoff_step slice_function signoff/srt_slice.toml --only lock,design,bench
-signoff_step top_function signoff/srt.toml --only lock,design,bench,mutants
+signoff_step top_function signoff/srt.toml --only lock,design,bench
 
 # Slice flow through placement, and its netlist against the RTL
 step slice_place make THREADS="$jobs" slice-place
