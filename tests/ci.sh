@@ -47,7 +47,9 @@ step floorplan_check make check-floorplan
 step floorplan_check_bad_input make check-floorplan-bad
 step flow_guards_bad_input make THREADS="$jobs" check-guards-bad
 
-# Top through placement on the slice's placed views
+# The slice's abstract and its timing views at each corner, then the top
+# through placement on them
+step slice_views make THREADS="$jobs" slice-views
 step top_place make THREADS="$jobs" top-place
 
 # Constraints and taps of both levels before routing
