@@ -105,13 +105,13 @@ foreach ram $rams place $ram_places {
   place_macro -macro_name [$ram getName] -location [list $x $ram_y] -orientation $orientation -exact
 }
 
-# Regfiles: facing each other across a channel at the middle of the
-# strip-edge band, right under the RAMs' keep-out
+# Regfiles: flush with the side edges of the strip-edge band, right under
+# the RAMs' keep-out, facing each other across the band. A column under both
+# a RAM and a regfile is closed to horizontal wires in both bands, which at
+# a side edge cuts nothing off.
 set rf_y [expr {floor(($ram_y - 2 * $macro_halo - $rf_height) / $macro_grid) * $macro_grid}]
-place_macro -macro_name [$handle_rf getName] \
-  -location [list [expr {$width / 2 - $regfile_channel / 2 - $rf_width}] $rf_y] -orientation MY -exact
-place_macro -macro_name [$chain_rf getName] \
-  -location [list [expr {$width / 2 + $regfile_channel / 2}] $rf_y] -orientation R0 -exact
+place_macro -macro_name [$handle_rf getName] -location [list 0.0 $rf_y] -orientation MY -exact
+place_macro -macro_name [$chain_rf getName] -location [list [expr {$width - $rf_width}] $rf_y] -orientation R0 -exact
 foreach inst [concat $rams $regfiles] {
   $inst setPlacementStatus FIRM
 }
@@ -147,7 +147,15 @@ set_io_pin_constraint -pin_names $lookup_side -region bottom:0-[expr {$middle - 
 set_io_pin_constraint -pin_names $bind_side -region bottom:[expr {$middle + 1.0}]-$width
 place_pin -pin_name clk -layer [lindex $pin_layers_vertical end] -location [list $middle 0] -force_to_die_boundary
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical
+# The supply straps run down to the strip edge on the pin layer, so the
+# stretches under them are kept free of pins
+set strap_pair [expr {2 * $supply_width + $supply_spacing}]
+set excluded {}
+for {set x [expr {$supply_pitch / 2}]} {$x < $width} {set x [expr {$x + $supply_pitch}]} {
+  lappend excluded -exclude bottom:[expr {$x - 0.1}]-[expr {min($width, $x + $strap_pair + 0.1)}]
+}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical {*}$excluded
 
 write_db build/srt_slice/1_floorplan.odb
 write_def build/srt_slice/1_floorplan.def

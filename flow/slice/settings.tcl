@@ -4,7 +4,6 @@
 set slice_width 108.0
 set target_utilization 0.56
 set macro_halo 2.0
-set regfile_channel 20.0
 set ring_pin_band 28.0
 set strip_margin 4.32
 set pin_layer_horizontal M4
