@@ -1,0 +1,24 @@
+Runs
+====
+
+The table keeps every run that decided something. Figures of placement runs are from the
+router's own timing at SS with ideal clocks, scan flops, clock gates, 5% OCV and the
+specification's uncertainty, not from the sign-off command. Runs marked "RTL in progress" used the
+RTL as it stood during that commit's work, which later commits changed.
+
+=====================  ========  ==============  =========  ======  =====  ========  ===  ==============
+Run                    Commit    Stage reached   WNS (ps)   TNS     Hold   Overflow  DRC  Cells / area
+=====================  ========  ==============  =========  ======  =====  ========  ===  ==============
+slice synthesis 256    525e218   synthesis       +1 (est.)  0       n/a    n/a       n/a  28,528
+slice synthesis 192    525e218   synthesis       +1 (est.)  0       n/a    n/a       n/a  23,752
+slice placement        75125ff   detailed place  +59.5      0       -27    n/a       n/a  25,791, 56.7%
+slice placement        f194980   detailed place  +55.7      0       -27    n/a       n/a  25,768, 56.7%
+top placement          449ff63   detailed place  +30.5      0       -9.4   0.8% die  n/a  42,801
+bench workload         ae92316   RTL simulation  n/a        n/a     n/a    n/a       n/a  n/a
+=====================  ========  ==============  =========  ======  =====  ========  ===  ==============
+
+Records
+-------
+
+``n_entries.rst``, ``throughput.rst`` and ``placement.rst`` hold the runs that set ``N_ENTRIES``,
+the range builder's credit fix, and the first placements of both levels.
