@@ -34,17 +34,30 @@ Levels and sizes
      - 14,000 of its own
      - none
 
-Together that is about 206,000 cells and 48 SRAMs as placed. The slice takes no parameter
+The plan called for about 206,000 cells and 48 SRAMs as placed. The slice takes no parameter
 override, so the top ties the 3-bit strap ``slice_id`` of each copy to its ring position. The
 sizing parameter is ``N_ENTRIES``, the descriptor entries per slice, 256 planned and 192 to 256
-accepted. It is set from the first placed cell count, or from synthesis plus a measured placement
-allowance, to bring the total nearest 206,000.
+accepted.
 
-The flop tables below count about 6,600 flops in a slice and about 10,700 in the top. The top's
-figure is well above the 3,100 named flops that the planned 14,000 cells assumed, so we expect the
-top at 20,000 to 25,000 cells, still under its ceiling of 28,000. A smaller ``N_ENTRIES`` is the
-means to bring the total back to about 206,000, since each entry costs 13 flops and its compare and
-select logic in all eight slices.
+The first synthesis at 256 entries gave a slice of 28,528 cells, about 68 cells an entry, because
+each of the 13 flops of an entry needs an inverter beside it (the library's flops have only an
+inverted output, and synthesis keeps register polarity) and each entry has two 4-bit drain
+comparators. ``N_ENTRIES`` is therefore 192, the smallest accepted value. The design still comes
+out above the plan:
+
+=============  ============  ===========================  =============================
+Level          Planned       Synthesized                  Placed
+=============  ============  ===========================  =============================
+``srt_slice``  24,000        23,996                       25,768 (repair buffers, ties)
+``srt``        14,000        25,871                       42,801 (15,635 repair buffers)
+Block          206,000       217,839                      not summed before routing
+=============  ============  ===========================  =============================
+
+The top is larger than planned because its notice FIFOs, burst table and the relay registers
+beside each slice hold about 10,000 of its 13,400 flops, against the 3,100 named flops that the
+planned 14,000 cells assumed. We corrected the planned size to about 218,000 cells rather than
+cut any of these, since each of them carries a rate or a timing budget that the specification
+states. The slice's figures are from commit f194980 and the top's from 449ff63 (runs/README.rst).
 
 
 Slice
@@ -402,17 +415,23 @@ that is about 10,200 um\ :sup:`2`, a slice of about 108 by 95 um, and a die of a
 
 The flop table above counts about 6,600 flops. The same derivation then gives 2,400 um\ :sup:`2`
 of flops and 1,740 of other cells, 7,400 um\ :sup:`2` at 56%, and about 11,100 um\ :sup:`2` in
-all, near 112 by 99 um. The outline is fixed at RTL freeze from the measured cell area at 56%
-standard-cell utilization of the area that macros and channels leave, so the first floorplan
-takes its size from synthesis rather than from either estimate.
+all, near 112 by 99 um.
+
+The outline actually used is 102.92 by 113.40 um. Its height is set by the ring. The RAMs sit
+flush at the side edges and block M4 over their height, so the 276 ring pins of each side edge,
+at two M4 tracks each, need a band of 28 um above the RAMs. The width then follows from 56%
+utilization of the area that the macros and their keep-outs leave: the synthesized slice with its
+scan flops needs 3,926 um\ :sup:`2` of cells after placement, which is 56.7% of the 6,930
+um\ :sup:`2` left free. The outline is fixed at RTL freeze from this measured cell area.
 
 Die
 ---
 
-The die is four slices wide with three channels of 10 um and a margin of 9 um at each end, 4 x 108
-+ 3 x 10 + 2 x 9 = 480 um. It is two slices high with the strip between them, 2 x 95 + 40 = 230 um.
-The strip's 40 um (480 x 40 = 19,200 um\ :sup:`2`) holds the top's cells at well under 56%, and
-its height is set by pin access to the slices more than by cell area.
+The die is four slices wide with three channels of 9.99 um and about 9 um at each end,
+4 x 102.92 + 3 x 9.99 + 2 x 9.03 = 459.70 um. It is two slices high with the strip between them, 2 x 113.40 + 45.36 =
+272.160 um. The strip's height came from trial global routes of the placed top rather than from
+its cell area: 1.0% of the die over capacity with a 36 um strip, 0.5% at 40.5 um and 0.1% at
+45 um, so its height is set by the routes into the slices' strip-edge pins.
 
 
 Floorplan
@@ -440,8 +459,8 @@ wire (the slice pitch of 118 um), and the west crossing is split by its register
 
 Inside a slice at R0:
 
-* the strip-edge band (south) holds the two regfiles facing each other across a common pin
-  channel, the bind and lookup pipelines, the response register and the strip-edge pins, with the
+* the strip-edge band (south) holds the two regfiles flush with the side edges, their pin
+  edges facing each other across the band, the bind and lookup pipelines, the response register and the strip-edge pins, with the
   clock pin at the middle of that edge
 * the middle band holds the four descriptor RAMs in two facing pairs, the west RAM of each pair at
   MY and the east one at R0, so that each pair's pin edges (west at R0, M4) meet on a common
