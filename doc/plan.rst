@@ -427,10 +427,10 @@ um\ :sup:`2` left free. The outline is fixed at RTL freeze from this measured ce
 Die
 ---
 
-The die is four slices wide with three channels of 9.99 um and about 9 um at each end,
-4 x 102.92 + 3 x 9.99 + 2 x 9.03 = 459.70 um. It is two slices high with the strip between them, 2 x 113.40 + 45.36 =
-272.160 um. The strip's height came from trial global routes of the placed top rather than from
-its cell area: 1.0% of the die over capacity with a 36 um strip, 0.5% at 40.5 um and 0.1% at
+The die is four slices wide with three channels of 9.99 um and about 9 um at each end, 4 x 102.92 +
+3 x 9.99 + 2 x 9.03 = 459.70 um. It is two slices high with the strip between them, 2 x 113.40 +
+45.36 = 272.160 um. The strip's height came from trial global routes of the placed top rather than
+from its cell area: 1.0% of the die over capacity with a 36 um strip, 0.5% at 40.5 um and 0.1% at
 45 um, so its height is set by the routes into the slices' strip-edge pins.
 
 
