@@ -335,7 +335,9 @@ high, ``penable`` low) and an access phase (``psel`` and ``penable`` high) that 
 where ``pready`` is high. ``pready`` is high only in the last cycle of an access. The registers
 live in the core domain, so every access crosses to ``clk`` and back through a request and
 acknowledge handshake. ``pready`` is high within 8 ``apb_clk`` cycles of the start of the access
-phase.
+phase. The block takes the address and data when ``psel`` rises and does not
+read ``penable``. Because the handshake takes more than one cycle, ``pready`` always falls in the
+access phase.
 
 Addresses are byte addresses of 32-bit registers. An access gets ``pslverr`` high, no effect and
 read data 0 in these cases:
