@@ -15,6 +15,7 @@ SLICE_KIT := flow/slice/kit.tcl flow/slice/settings.tcl
 SLICE_SDC := constraints/srt_slice_func.sdc
 
 .PHONY: all test test-flow synth-slice synth-top floorplan taps pdn scan global-place place slice-place \
+        cts slice-cts route slice-route gds slice-gds slice-picture slice-routed-views finish slice-finish \
         check-floorplan check-floorplan-bad check-guards-bad equiv-slice equiv-slice-synth equiv-slice-placed \
         equiv-top-synth early-slice early-top \
         model bench clean-slice FORCE
@@ -68,6 +69,53 @@ $(SLICE)/3_pdn.odb: $(SUMS)/pdn.sum
 $(SLICE)/4_scan.odb: $(SUMS)/scan_swap.sum
 $(SLICE)/5_global_place.odb: $(SUMS)/global_place.sum
 $(SLICE)/6_place.odb: $(SUMS)/place.sum
+
+# Slice clock tree, routing and the final views
+SLICE_LATE_KIT := flow/slice/corners.tcl flow/slice/reports.tcl flow/slice/settings.tcl
+
+cts slice-cts: $(SLICE)/7_cts.odb
+route slice-route: $(SLICE)/final.odb
+gds slice-gds: $(SLICE)/final.gds
+slice-picture: $(SLICE)/final.png
+finish slice-finish: $(SLICE)/final.gds $(SLICE)/final.png slice-routed-views
+
+$(SUMS)/cts.sum: flow/slice/cts.tcl $(SLICE_LATE_KIT) $(SLICE_SDC) $(SLICE)/6_place.odb
+$(SUMS)/route.sum: flow/slice/route.tcl $(SLICE_LATE_KIT) $(SLICE_SDC) $(SLICE)/7_cts.odb
+$(SUMS)/gds.sum: flow/slice/gds.py $(SLICE)/final.def
+$(SUMS)/picture.sum: flow/slice/picture.tcl $(SLICE)/final.def
+
+$(SLICE)/7_cts.odb: $(SUMS)/cts.sum
+$(SLICE)/final.odb: $(SUMS)/route.sum
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
+
+# The GDS is merged by KLayout, the picture drawn by OpenROAD's GUI on an
+# offscreen display, since the router draws none
+$(SLICE)/final.gds: $(SUMS)/gds.sum
+	klayout -zz -rd def_file=$(SLICE)/final.def -rd gds_file=$@ -r flow/slice/gds.py > $(LOGS)/gds.log 2>&1 \
+	  || (tail -20 $(LOGS)/gds.log; exit 1)
+	@tail -2 $(LOGS)/gds.log
+
+$(SLICE)/final.png: $(SUMS)/picture.sum
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/slice/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	  || (tail -20 $(LOGS)/picture.log; exit 1)
+
+# Hand-off views of the routed slice: the abstract, and one timing model a
+# corner from the routed wires, each corner in a session of its own. The
+# placed views for CI and the top's first floorplans are built by slice-views.
+ROUTED_VIEWS := $(SLICE)/routed_views
+ROUTED_VIEW_CORNERS := SS TT FF
+
+slice-routed-views: $(ROUTED_VIEWS)/srt_slice.lef $(foreach corner,$(ROUTED_VIEW_CORNERS),$(ROUTED_VIEWS)/srt_slice_$(corner).lib)
+
+$(foreach corner,$(ROUTED_VIEW_CORNERS),$(SUMS)/routed_views_$(corner).sum): flow/slice/views.tcl $(SLICE_SDC) \
+  $(SLICE)/final.odb $(SLICE)/final.spef
+
+$(ROUTED_VIEWS)/srt_slice_%.lib: $(SUMS)/routed_views_%.sum
+	VIEW_CORNER=$* VIEW_DB=$(SLICE)/final.odb VIEW_SPEF=$(SLICE)/final.spef VIEW_DIR=$(ROUTED_VIEWS) \
+	  $(LAYOUT) flow/slice/views.tcl > $(LOGS)/routed_views_$*.log 2>&1 \
+	  || (tail -20 $(LOGS)/routed_views_$*.log; exit 1)
+
+$(ROUTED_VIEWS)/srt_slice.lef: $(ROUTED_VIEWS)/srt_slice_SS.lib
 
 $(SLICE)/%.odb:
 	@mkdir -p $(LOGS)
@@ -139,7 +187,7 @@ test-flow: equiv-slice check-floorplan check-floorplan-bad check-guards-bad earl
 include flow/top/top.mk
 
 # Later stages, not written yet: each fails until it is
-LATER := cts route finish top-cts top-route top-finish signoff
+LATER := top-cts top-route top-finish signoff
 .PHONY: $(LATER)
 $(LATER):
 	@echo "make $@: this stage is not written yet"; exit 1

@@ -148,11 +148,18 @@ set_io_pin_constraint -pin_names $bind_side -region bottom:[expr {$middle + 1.0}
 place_pin -pin_name clk -layer [lindex $pin_layers_vertical end] -location [list $middle 0] -force_to_die_boundary
 
 # The supply straps run down to the strip edge on the pin layer, so the
-# stretches under them are kept free of pins
+# stretches under them are kept free of pins. Each pair starts half a strap
+# left of its offset. A strap is wide metal on M5 and wants 0.072 um to a
+# pin, so we keep 0.15 um clear on either side, which also leaves the pin a
+# track for its wire.
 set strap_pair [expr {2 * $supply_width + $supply_spacing}]
+set pin_clearance 0.15
 set excluded {}
 for {set x [expr {$supply_pitch / 2}]} {$x < $width} {set x [expr {$x + $supply_pitch}]} {
-  lappend excluded -exclude bottom:[expr {$x - 0.1}]-[expr {min($width, $x + $strap_pair + 0.1)}]
+  set pair_left [expr {$x - $supply_width / 2}]
+  set from [expr {max(0.0, $pair_left - $pin_clearance)}]
+  set to [expr {min($width, $pair_left + $strap_pair + $pin_clearance)}]
+  lappend excluded -exclude bottom:$from-$to
 }
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical {*}$excluded

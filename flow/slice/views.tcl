@@ -8,10 +8,20 @@ if {$corner ni {SS TT FF}} {
   error "VIEW_CORNER must be SS, TT or FF, not '$corner'"
 }
 
+# The placed database by default. A routed one comes with its SPEF, and its
+# clock tree then counts in every arc.
+set database build/srt_slice/6_place.odb
+if {[info exists ::env(VIEW_DB)]} {
+  set database $::env(VIEW_DB)
+}
+set views build/srt_slice/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set views $::env(VIEW_DIR)
+}
+file mkdir $views
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-set views build/srt_slice/views
-file mkdir $views
 
 # One library file a group and flavour. Where the kit ships two dates of a
 # file (SIMPLE RVT at FF), the older one is taken, which the sign-off
@@ -25,8 +35,12 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
-read_db build/srt_slice/6_place.odb
+read_db $database
 source $platform/setRC.tcl
+if {[info exists ::env(VIEW_SPEF)]} {
+  set ::clock_tree_built 1
+  read_spef $::env(VIEW_SPEF)
+}
 
 # Constraints without the drivers, which would count the clock port's driving
 # cell into every arc, and without the case analysis of scan_en and
@@ -51,7 +65,13 @@ if {[regexp {not found} $log]} {
   error "$view_sdc names objects that the design lacks"
 }
 
-estimate_parasitics -placement
+# The SPEF is read again because the port loads of the SDC, set after it,
+# would otherwise be timed without the wires
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name srt_slice_$corner -cell_name srt_slice $views/srt_slice_$corner.lib
 
 # Spot check of the corner: clock to the slowest output

@@ -1,0 +1,45 @@
+# Kit views at the slow and the fast corner, for the stages from the clock tree on
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+
+# One library file a group and flavour at each corner. Where the kit ships two
+# dates of a file (SIMPLE RVT at FF), the older one is taken, as sign-off does.
+# The macros have a typical view only, which serves both corners.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO OA SIMPLE INVBUF SEQ} {
+      set files [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]]
+      read_liberty -corner $corner [lindex $files 0]
+    }
+  }
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+  read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+}
+source $platform/setRC.tcl
+
+# Constraints, refused where a name in them matches nothing
+proc read_constraints {file} {
+  with_output_to_variable log {read_sdc $file}
+  puts -nonewline $log
+  if {[regexp {not found} $log]} {
+    error "$file names objects that the design lacks"
+  }
+}
+
+# Every endpoint timed
+proc check_constrained {} {
+  with_output_to_variable log {check_setup -unconstrained_endpoints -no_clock -verbose}
+  if {[string trim $log] ne ""} {
+    puts $log
+    error "unconstrained endpoints or unclocked registers"
+  }
+}
