@@ -186,6 +186,9 @@ test-flow: equiv-slice check-floorplan check-floorplan-bad check-guards-bad earl
 # Slice views and the top's layout
 include flow/top/top.mk
 
+# The project's own checks of the targets that sign-off does not measure
+include checks/checks.mk
+
 # Later stages, not written yet: each fails until it is
 LATER := top-cts top-route top-finish signoff
 .PHONY: $(LATER)
