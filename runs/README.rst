@@ -13,6 +13,7 @@ slice synthesis 256    525e218   synthesis       +1 (est.)  0       n/a    n/a  
 slice synthesis 192    525e218   synthesis       +1 (est.)  0       n/a    n/a       n/a  23,752
 slice placement        75125ff   detailed place  +59.5      0       -27    n/a       n/a  25,791, 56.7%
 slice placement        f194980   detailed place  +55.7      0       -27    n/a       n/a  25,768, 56.7%
+slice route            aec5209   GDS             +48.0 (s)  0       +10.5  0         0    28,980, 65.8%
 top placement          449ff63   detailed place  +30.5      0       -9.4   0.8% die  n/a  42,801
 bench workload         ae92316   RTL simulation  n/a        n/a     n/a    n/a       n/a  n/a
 =====================  ========  ==============  =========  ======  =====  ========  ===  ==============
@@ -20,5 +21,6 @@ bench workload         ae92316   RTL simulation  n/a        n/a     n/a    n/a  
 Records
 -------
 
-``n_entries.rst``, ``throughput.rst`` and ``placement.rst`` hold the runs that set ``N_ENTRIES``,
-the range builder's credit fix, and the first placements of both levels.
+``n_entries.rst``, ``throughput.rst``, ``placement.rst`` and ``slice_route.rst`` hold the runs that set ``N_ENTRIES``,
+the range builder's credit fix, the first placements of both levels and the first route of the slice. Figures marked (s)
+come from the sign-off command; hold is at FF. ``slice_routed.png`` is the routed slice.
