@@ -189,11 +189,19 @@ include flow/top/top.mk
 # The project's own checks of the targets that sign-off does not measure
 include checks/checks.mk
 
-# Later stages, not written yet: each fails until it is
-LATER := top-cts top-route top-finish signoff
-.PHONY: $(LATER)
-$(LATER):
-	@echo "make $@: this stage is not written yet"; exit 1
+# Sign-off of every level from its sources: the slice and the top to GDS,
+# the sign-off command on each, then the own checks. Every step runs even
+# when one before it failed, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) slice-finish || failed="$$failed slice-finish"; \
+	$(MAKE) top-finish || failed="$$failed top-finish"; \
+	signoff run signoff/srt_slice.toml -j $(THREADS) || failed="$$failed signoff-srt_slice"; \
+	signoff run signoff/srt.toml -j $(THREADS) || failed="$$failed signoff-srt"; \
+	$(MAKE) -k checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 clean-slice:
 	rm -rf $(SLICE)
