@@ -49,8 +49,7 @@ type
     retire : epoch_t;
     retired : boolean;
     data : handle_t;
-    -- ghost: what the bind that allocated it asked for
-    row : slot_t;
+    -- ghost: the handle that the bind which allocated it asked for
     handle : handle_t;
   end;
 
@@ -75,7 +74,6 @@ type
     state : tag_state_t;
     slot : slot_t;
     epoch : epoch_t;
-    fill_seen : boolean;
   end;
 
 var
@@ -95,6 +93,7 @@ var
   bind_count : 0..BIND_FIFO;
   drain_pending : boolean;
   drain_epoch : epoch_t;
+  drain_behind : boolean;
 
   -- Slice
   slots : array [slot_t] of slot_rec;
@@ -104,6 +103,7 @@ var
 
   -- Once set, no new draw or lookup starts
   stopped : boolean;
+  done : boolean;
 
 -- Epoch arithmetic
 
@@ -204,7 +204,6 @@ begin
   undefine entries[x].retire;
   entries[x].retired := false;
   undefine entries[x].data;
-  undefine entries[x].row;
   undefine entries[x].handle;
 end;
 
@@ -218,7 +217,6 @@ begin
     undefine entries[x].retire;
     undefine entries[x].start;
     entries[x].settled := false;
-    undefine entries[x].row;
     undefine entries[x].handle;
   else
     clear_entry(x);
@@ -236,11 +234,8 @@ end;
 procedure fill_done();
 begin
   for t : tag_t do
-    if tags[t].state = ISSUED then
-      tags[t].fill_seen := true;
-    elsif tags[t].state = WAIT_FILL then
+    if tags[t].state = WAIT_FILL then
       tags[t].state := ISSUED;
-      tags[t].fill_seen := false;
     end;
   end;
 end;
@@ -250,11 +245,11 @@ begin
   tags[t].state := IDLE;
   undefine tags[t].slot;
   undefine tags[t].epoch;
-  tags[t].fill_seen := false;
 end;
 
 procedure pop_bind();
 begin
+  drain_behind := false;
   for i : bind_index_t do
     if i < BIND_FIFO-1 then
       bind_fifo[i] := bind_fifo[i+1];
@@ -307,7 +302,6 @@ begin
   entries[x].settled := false;
   entries[x].retired := false;
   undefine entries[x].retire;
-  entries[x].row := w.row;
   entries[x].handle := w.handle;
 
   slots[w.row].valid := true;
@@ -355,6 +349,7 @@ begin
   bind_count := 0;
   drain_pending := false;
   undefine drain_epoch;
+  drain_behind := false;
   for s : slot_t do
     slots[s].valid := false;
     undefine slots[s].handle;
@@ -364,16 +359,14 @@ begin
   end;
   slice_oldest := 0;
   stopped := false;
+  done := false;
 end;
 
 -- Command link
 
--- An epoch number is handed out again only once its last drain has reached
--- the slice, or a lookup of the new draw could find the old draw written
 function link_ready() : boolean;
 begin
-  return bind_count < BIND_FIFO
-    & (in_draw | (!epochs[epoch].live & !(drain_pending & drain_epoch = epoch)));
+  return bind_count < BIND_FIFO & (in_draw | !epochs[epoch].live);
 end;
 
 procedure accept_beat(mask : boolean; row : slot_t; handle : handle_t; last : boolean);
@@ -437,6 +430,12 @@ end;
 
 -- Drain of the oldest epoch
 
+-- The drain reaches the slice in fewer cycles than a lane word or a lookup
+-- sent after it, and the model keeps that order: once the top has drained
+-- an epoch, its number may start a new draw, and the slice must not take a
+-- word or answer a lookup of the new draw before it has taken the drain.
+-- Words already in the lane FIFO may go either side of it.
+
 rule "drain"
   epochs[oldest].live & !(exists t : tag_t do tags[t].state != IDLE & tags[t].epoch = oldest end)
   & epochs[oldest].last_beat & epochs[oldest].bound & !drain_pending
@@ -444,6 +443,7 @@ rule "drain"
 begin
   drain_pending := true;
   drain_epoch := oldest;
+  drain_behind := bind_count > 0;
   epochs[oldest].live := false;
   epochs[oldest].last_beat := false;
   epochs[oldest].bound := false;
@@ -526,6 +526,7 @@ begin
   slice_oldest := next_epoch(e);
   drain_pending := false;
   undefine drain_epoch;
+  drain_behind := false;
 
   -- The slice keeps dead versions and stale start epochs until the next
   -- rebind, and never reads them. The model clears them here to keep
@@ -546,8 +547,13 @@ end;
 
 -- Bind in the slice
 
+function word_ready() : boolean;
+begin
+  return bind_count > 0 & (!drain_pending | drain_behind);
+end;
+
 rule "slice passes a word"
-  bind_count > 0 & (!bind_fifo[0].mask | matches(bind_fifo[0]))
+  word_ready() & (!bind_fifo[0].mask | matches(bind_fifo[0]))
 ==>
 var w : word_t;
 begin
@@ -560,7 +566,7 @@ end;
 
 ruleset x : entry_t do
   rule "slice rebinds a slot"
-    bind_count > 0 & entries[x].state = FREE
+    word_ready() & entries[x].state = FREE
     & bind_fifo[0].mask & !matches(bind_fifo[0]) & can_bind(bind_fifo[0])
   ==>
   var w : word_t;
@@ -596,10 +602,12 @@ end;
 
 -- Lookups
 
--- The request queue of the top is left out: a queued lookup is issued at
--- once, and a fill-written pulse counts only from the issue on. Nothing
--- reads the slot of a new lookup before the slice answers it, so the model
--- picks the slot then, which gives the same behaviour with fewer states.
+-- The request queue of the top is left out, so a lookup goes to the slice
+-- at once. The slice answers it whole, so a fill can only come before the
+-- answer, where the slice sees it, or after it, where it wakes the waiting
+-- tag. Nothing reads the slot of a new lookup before the slice answers it,
+-- so the model picks the slot then, which gives the same behaviour with
+-- fewer states.
 ruleset t : tag_t; e : epoch_t do
   rule "tile launch and lookup"
     tags[t].state = IDLE & epochs[e].live & !stopped
@@ -608,13 +616,13 @@ ruleset t : tag_t; e : epoch_t do
     tags[t].state := ISSUED;
     undefine tags[t].slot;
     tags[t].epoch := e;
-    tags[t].fill_seen := false;
   end;
 end;
 
 ruleset t : tag_t; s : slot_t do
   rule "slice answers lookup"
     tags[t].state = ISSUED & (isundefined(tags[t].slot) | tags[t].slot = s)
+    & !(drain_pending & drain_epoch = tags[t].epoch)
     & (written[tags[t].epoch] | !stopped)
   ==>
   var e : epoch_t;
@@ -626,7 +634,6 @@ ruleset t : tag_t; s : slot_t do
 
     -- RETRY, and the dispatcher sends the lookup again later
     if !written[e] then
-      tags[t].fill_seen := false;
       return;
     end;
 
@@ -645,21 +652,13 @@ ruleset t : tag_t; s : slot_t do
     switch entries[x].state
     case FETCHING:
       tags[t].slot := s;
-      if tags[t].fill_seen then
-        tags[t].state := ISSUED;
-      else
-        tags[t].state := WAIT_FILL;
-      end;
-      tags[t].fill_seen := false;
+      tags[t].state := WAIT_FILL;
     case FILLED:
       assert entries[x].data = epochs[e].binding[s] "lookup returns wrong data";
       free_tag(t);
     end;
   end;
 end;
-
--- A stopped state only repeats what the same state without the stop can
--- do, so the invariants that cost most are checked before the stop only.
 
 -- Ownership: a used entry has exactly one version that a live epoch can
 -- see, a released one has none and is still fetching
@@ -698,14 +697,17 @@ end;
 invariant "entry owned exactly once, or free, or released while fetching"
   stopped | ownership_ok();
 
--- Data: every live epoch whose draw the slice has written sees its own binding
+-- Data: every live epoch whose draw the slice has written sees its own
+-- binding. An epoch number whose drain has not yet reached the slice may
+-- already belong to a new draw at the top, and the check leaves it out
+-- until the slice takes the drain, as the lookups do.
 
 function visibility_ok() : boolean;
 var i : depth_t;
 var x : entry_t;
 begin
   for e : epoch_t do
-    if epochs[e].live & written[e] then
+    if epochs[e].live & written[e] & !(drain_pending & drain_epoch = e) then
       for s : slot_t do
         i := pick(s, e);
         if i = DEPTH then
@@ -759,9 +761,12 @@ invariant "slice drains one behind the top at most"
 
 -- Traffic may stop in any state. From then on the block must be able to
 -- move until it is quiet: every lookup answered, every epoch drained and
--- the link ready for the next draw. A stopped state in which no rule can
--- fire is reported as a deadlock. A RETRY is sent again only once the draw
+-- every fetch filled. A stopped state from which no rule leads anywhere
+-- else is reported as a deadlock. A RETRY is sent again only once the draw
 -- has been written, since until then it changes nothing.
+
+-- A stopped state only repeats what the same state without the stop can
+-- do, so the invariants above are checked before the stop only.
 
 rule "traffic stops"
   !stopped
@@ -778,8 +783,10 @@ begin
     & (forall x : entry_t do !fetching[x] end);
 end;
 
+-- The quiet state toggles a flag, so that it is not taken for a deadlock
 rule "quiet"
   stopped & quiet()
 ==>
 begin
+  done := !done;
 end;

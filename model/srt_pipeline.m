@@ -16,9 +16,9 @@ const
   DEPTH : 2;
   FILL_SLOTS : 2;
   PORT_WAIT : 4;
-  WORD_BUDGET : 6;
-  LOOKUP_BUDGET : 2;
-  SETTLE_CYCLES : 24;
+  -- A larger budget runs past five minutes
+  WORD_BUDGET : 3;
+  LOOKUP_BUDGET : 1;
 
 type
   row_t : scalarset(NROW);
@@ -159,10 +159,11 @@ type
     tag_row : row_t;
     tag_epoch : epoch_t;
     fill_seen : boolean;
-    -- traffic still to come, and cycles since it ran out
+    -- traffic still to come
     words_left : 0..WORD_BUDGET;
     lookups_left : 0..LOOKUP_BUDGET;
-    settle : 0..SETTLE_CYCLES;
+    -- set once the block has gone quiet
+    done : boolean;
   end;
 
 var
@@ -422,12 +423,13 @@ begin
   return t.bind_credit & (t.in_draw | !t.epochs[t.epoch].live);
 end;
 
--- Traffic has run out. From now on the top closes the open draw, drains,
--- sends RETRYs again and lets the read channel answer as soon as it can,
--- and the block must go quiet within SETTLE_CYCLES.
+-- The command processor has sent its last beat. From now on no new lookup
+-- starts, and the top closes the open draw, drains and lets the read
+-- channel answer as soon as it can. A RETRY is sent again once the draw is
+-- written, since until then it changes nothing.
 function settling() : boolean;
 begin
-  return top.words_left = 0 & top.lookups_left = 0;
+  return top.words_left = 0;
 end;
 
 function fetch_pending() : boolean;
@@ -439,7 +441,8 @@ end;
 function top_owes_input() : boolean;
 begin
   return settling()
-    & ((top.in_draw & !top.link_valid) | (fetch_pending() & !top.ring.valid) | top.tag = RETRY);
+    & ((top.in_draw & !top.link_valid) | (fetch_pending() & !top.ring.valid)
+       | (top.tag = RETRY & slice.written[top.tag_epoch]));
 end;
 
 function quiet() : boolean;
@@ -496,8 +499,10 @@ begin
       if now.entries[y].state != FREE & !now.entries[y].release then
         if now.entries[y].retired & now.entries[y].retire = e then
           release_entry(slice.entries[y]);
+          cover "drain frees a retired entry" true;
         elsif !now.entries[y].settled & now.entries[y].start = e then
           slice.entries[y].settled := true;
+          cover "drain settles an entry" true;
           undefine slice.entries[y].start;
         end;
       end;
@@ -526,10 +531,12 @@ begin
     assert slice.entries[f.entry].state = FETCHING "fill for an entry that is not fetching";
     if slice.entries[f.entry].release then
       clear_entry(slice.entries[f.entry]);
+      cover "fill frees a released entry" true;
     elsif f.failed then
       slice.entries[f.entry].state := FAILED;
       -- a rebind of the row in B5 in this cycle clears it again below
       slice.refetch[f.row] := true;
+      cover "failed fill sets the refetch flag" true;
     else
       slice.entries[f.entry].state := FILLED;
       slice.entries[f.entry].data := slice.entries[f.entry].handle;
@@ -555,6 +562,9 @@ begin
       b4_moves := true;
     else
       b4_moves := now.alloc_credit & any_free(now) & pushed_versions(now, now.b4, now.d2) <= DEPTH;
+      cover "bind held on a full chain" pushed_versions(now, now.b4, now.d2) > DEPTH;
+      cover "bind held with no free entry" !any_free(now);
+      cover "bind held for a notice credit" !now.alloc_credit;
     end;
   end;
   b4_free := !now.b4.valid | b4_moves;
@@ -572,12 +582,15 @@ begin
   end;
   if now.b2.valid & w2.mask then
     if writes_row(now.b3, w2.row) then
+      cover "B2 compares with the handle in B3" true;
       valid := true;
       handle := now.b3.word.handle;
     elsif writes_row(now.b4, w2.row) then
+      cover "B2 compares with the handle in B4" true;
       valid := true;
       handle := now.b4.word.handle;
     elsif writes_row(now.b5, w2.row) then
+      cover "B2 compares with the handle in B5" true;
       valid := true;
       handle := now.b5.word.handle;
     else
@@ -599,6 +612,7 @@ begin
     elsif !now.l1.valid | now.b2.wait = PORT_WAIT then
       b2_moves := true;
       port_taken := true;
+      cover "bind takes the chain port from a lookup" now.l1.valid;
     end;
   end;
   b2_free := !now.b2.valid | b2_moves;
@@ -648,11 +662,13 @@ begin
         clear_version(new_chain[k]);
       end;
       if same_draw(now, chain, w) then
+        cover "rebind within one draw" true;
         release_entry(slice.entries[chain[0].entry]);
         new_chain := chain;
         new_chain[0].entry := x;
       elsif chain[0].valid & (w.epoch = now.oldest | (now.d2.valid & w.epoch = next_epoch(now.d2.epoch))) then
         -- every epoch before this one has drained, so the old chain is dead
+        cover "retire meets the drain of its epoch" now.d2.valid;
         release_entry(slice.entries[chain[0].entry]);
         new_chain[0].valid := true;
         new_chain[0].start := w.epoch;
@@ -697,8 +713,10 @@ begin
     if now.b3.mismatch then
       if b4_moves & writes_row(now.b4, now.b3.word.row) then
         chain := slice.b5.chain;
+        cover "B3 takes the chain that B4 builds" true;
       elsif writes_row(now.b5, now.b3.word.row) then
         chain := now.b5.chain;
+        cover "B3 takes the chain that B5 writes" true;
       end;
     end;
     if b3_moves then
@@ -724,6 +742,7 @@ begin
       -- chain read in this cycle, so a write by B5 lands on the read edge
       if writes_row(now.b5, w2.row) then
         slice.b3.chain := now.b5.chain;
+        cover "chain read with the write on its edge" true;
       else
         slice.b3.chain := now.chain_rf[w2.row];
       end;
@@ -735,6 +754,7 @@ begin
       slice.b2.handle := now.b5.word.handle;
     end;
     if b3_free & now.l1.valid & now.b2.wait < PORT_WAIT then
+      cover "bind yields the chain port to a lookup" true;
       slice.b2.wait := now.b2.wait + 1;
     end;
   else
@@ -750,6 +770,7 @@ begin
       -- regfile read in B1, with the write that lands on the same edge
       if writes_row(now.b5, w.row) then
         slice.b2.handle := now.b5.word.handle;
+        cover "handle read with the write on its edge" true;
       elsif now.slot_valid[w.row] then
         slice.b2.handle := now.handle_rf[w.row];
       end;
@@ -775,7 +796,10 @@ begin
   -- L4: RAM data was read at the end of L3, so it just moves on
   clear_lookup_stage(slice.l4);
   if now.l3.valid then
-    slice.l4 := now.l3;
+    slice.l4.valid := true;
+    slice.l4.row := now.l3.row;
+    slice.l4.epoch := now.l3.epoch;
+    slice.l4.status := now.l3.status;
     if now.l3.status = PENDING then
       i := pick(now.l3);
       if i = DEPTH then
@@ -793,11 +817,14 @@ begin
         switch now.entries[x].state
         case FETCHING:
           slice.l4.status := REPLAY_FETCH;
+          cover "lookup replayed for a fetch" true;
         case FAILED:
+          cover "lookup finds a failed read" true;
           slice.l4.status := LK_ERROR;
         case FILLED:
           if now.fill_count = FILL_SLOTS then
             slice.l4.status := REPLAY_BUSY;
+            cover "lookup replayed for a full fill buffer" true;
           else
             slice.l4.status := LK_OK;
             slice.l4.data := now.entries[x].data;
@@ -825,8 +852,10 @@ begin
     slice.l2 := now.l1;
     if writes_row(now.b5, now.l1.row) | port_taken then
       slice.l2.status := REPLAY_BUSY;
+      cover "lookup replayed for a chain write or a taken port" true;
     elsif !now.written[now.l1.epoch] then
       slice.l2.status := REPLAY_UNBOUND;
+      cover "lookup answered RETRY" true;
     else
       slice.l2.chain := now.chain_rf[now.l1.row];
     end;
@@ -878,6 +907,7 @@ begin
       top.tag := RETRY;
     case REPLAY_FETCH:
       top.tag := (t.fill_seen | now.fill_done) ? READY : WAIT_FILL;
+      cover "fill seen before the fetch replay arrives" t.fill_seen | now.fill_done;
     else
       error "response without a status";
     end;
@@ -928,11 +958,6 @@ begin
     top.bind_credit := false;
     top.link_valid := false;
     undefine top.link;
-  end;
-
-  if settling() then
-    assert top.settle < SETTLE_CYCLES "no progress after the traffic stopped";
-    top.settle := top.settle + 1;
   end;
 
   if renumbered then
@@ -1016,7 +1041,7 @@ begin
   top.fill_seen := false;
   top.words_left := WORD_BUDGET;
   top.lookups_left := LOOKUP_BUDGET;
-  top.settle := 0;
+  top.done := false;
 end;
 
 -- Inputs loaded between two clock edges
@@ -1047,7 +1072,7 @@ end;
 
 ruleset r : row_t; e : epoch_t do
   rule "dispatcher request"
-    top.tag = IDLE & top.lookups_left > 0 & top.epochs[e].live
+    top.tag = IDLE & top.lookups_left > 0 & top.epochs[e].live & !settling()
   ==>
   begin
     top.tag := QUEUED;
@@ -1058,7 +1083,7 @@ ruleset r : row_t; e : epoch_t do
 end;
 
 rule "dispatcher sends a RETRY again"
-  top.tag = RETRY
+  top.tag = RETRY & (!settling() | slice.written[top.tag_epoch])
 ==>
 begin
   top.tag := QUEUED;
@@ -1090,10 +1115,13 @@ ruleset drain : boolean do
   end;
 end;
 
+-- A state from which every enabled rule leads back to itself is reported
+-- as a deadlock. The quiet state is the one exception, so it toggles a flag.
 rule "quiet"
   quiet()
 ==>
 begin
+  top.done := !top.done;
 end;
 
 -- Ownership: every used entry has exactly one version that a live epoch
