@@ -399,6 +399,9 @@ same slot                         and lookups of that draw get RETRY until it is
                                   result does not depend on the order.
 Lookup against the fill of its    The lookup waits inside the block and gets the new descriptor,
 entry                             or ERROR if the read failed. It never gets stale data.
+Fill of an entry against the      The top counts the slice's fill pulses from the cycle in which
+replay of a lookup that found     it sent the lookup, so a fill written before the replay answer
+it fetching                       reaches the top still wakes the lookup, which is sent again.
 Fill against the release of its   The entry is freed only when its fill arrives, and the fill's
 entry                             data is never visible. The fill counts in ``FILL_COUNT``.
 Drain against the retire of an    The entry is freed exactly once, whatever the order.

@@ -204,6 +204,11 @@ entry a cycle. The first stage registers a find-first within each group of entri
 picks one group and moves its entry into a small queue that B4 takes from. A picked entry is
 cleared from the set when it enters the queue, so the encoder's latency never costs a bind cycle.
 
+``N_ENTRIES`` must exceed the 128 slots of a slice. A new entry is taken before the version it
+replaces is released, so with no more entries than slots the oldest live draw could wait in B4 for
+an entry while every entry holds one of its own versions, and nothing would free one. The pipeline
+model shows this deadlock with two rows and two entries. At 192 entries it cannot happen.
+
 Lookup pipeline
 ---------------
 
@@ -222,7 +227,9 @@ L4     E+4       RAM data, or zeros, into the response register {valid, port, ta
 =====  ========  ==========================================================================
 
 In L3 a start epoch counts as not newer when it is settled (its epoch has drained), or when it lies
-at or before the lookup's epoch counted from the oldest live epoch. The slice returns
+at or before the lookup's epoch counted from the oldest live epoch. The bound flag of the lookup's epoch is sampled in the L1 cycle, together with
+the chain read, and carried to L3. A flag sampled in L3 could pair a chain read from before a
+draw's last write with a bound flag set after it. The slice returns
 ``LK_REPLAY_BUSY`` when a bind wrote the chain row in the L1 cycle or took the chain port, or when a
 full fill buffer took the RAMs in the L3 cycle. It returns ``LK_REPLAY_FETCH`` for an entry still
 fetching, and ``LK_REPLAY_UNBOUND`` when its epoch is not yet among its bound epochs.
@@ -296,6 +303,9 @@ cycle. The ring then takes one cycle for each slice and one for the crossing reg
 Epoch path. Tile events are registered at the west pins, the counts update in the next cycle, the
 drain decision is registered after that, and the drain register drives ``drain_*`` to relay
 registers by each slice.
+A drain reaches the slices' compare in fewer edges than a lane word of the next draw needs to
+reach B4, or a lookup needs to reach L1. An epoch number can therefore be given to a new draw as
+soon as it drains. The message model takes this order as given.
 
 Lookup path. See the table in the next section. The replay table is indexed by tag, so every
 outstanding lookup of a port has its own place. Each place holds {slot, epoch, cause, fill seen}.
