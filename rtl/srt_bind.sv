@@ -769,9 +769,9 @@ module srt_bind
 
   assign bind_credit = bind_credit_q;
 
-  no_fifo_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  no_fifo_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(in_valid_q && (fifo_count_q == 4'(FIFO_DEPTH)) && !fifo_pop));
-  no_queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  no_queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(queue_push && queue_valid_q[1] && !queue_pop));
 
 endmodule

@@ -230,9 +230,9 @@ module srt_entry_table
 
   assign entry_state = state_padded[state_entry];
 
-  alloc_only_free : assert property (@(posedge clk) disable iff (!rst_n)
+  alloc_only_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     alloc_valid |-> (state_q[alloc_entry] == ENTRY_FREE));
-  fill_only_fetching : assert property (@(posedge clk) disable iff (!rst_n)
+  fill_only_fetching : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fill_valid |-> (state_q[fill_entry] == ENTRY_FETCHING));
 
 endmodule

@@ -186,7 +186,7 @@ module srt_fill
   assign fill_error = event_error_q;
   assign rsp_fill_done = done_q;
 
-  no_buffer_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  no_buffer_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(buffer_full && ring_take_q && !head_write));
 
 endmodule

@@ -198,6 +198,6 @@ module srt_free_list
   assign head_valid = (queue_count_q != 3'd0);
   assign head_entry = queue_entries[read_ptr_q];
 
-  take_only_when_ready : assert property (@(posedge clk) disable iff (!rst_n) head_take |-> head_valid);
+  take_only_when_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_take |-> head_valid);
 
 endmodule

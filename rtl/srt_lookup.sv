@@ -306,7 +306,7 @@ module srt_lookup
   assign rsp_status = rsp_status_q;
   assign rsp_data = rsp_data_q;
 
-  picked_entry_in_use : assert property (@(posedge clk) disable iff (!rst_n)
+  picked_entry_in_use : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (l4_valid_q && l4_read_q) |-> (l4_state_q != ENTRY_FREE));
 
 endmodule
