@@ -54,7 +54,18 @@
     "inc": [],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=reset_axi",
+      "+test=chain_full",
+      "+test=rebind",
+      "+test=replay",
+      "+test=axi_error",
+      "+test=epoch_wrap",
+      "+test=culled_draw",
+      "+test=lookup_contention",
+      "+test=apb",
+      "+test=sweep"
     ]
   },
   "spec": "doc/plan.rst",

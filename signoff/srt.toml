@@ -29,6 +29,10 @@ lef = "build/srt_slice/views/srt_slice.lef"
 gds = "build/srt_slice/final.gds"
 lib = { slow = "build/srt_slice/views/srt_slice_SS.lib", typical = "build/srt_slice/views/srt_slice_TT.lib", fast = "build/srt_slice/views/srt_slice_FF.lib" }
 
+[[mutants.keep]]
+module = "srt_slice"
+reason = "the slice is hardened on its own, and its mutants are drawn and caught by this bench in the slice's own sign-off configuration"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
