@@ -36,7 +36,7 @@ module srt_epoch
   output logic [31:0]                       event_error_count
 );
 
-  localparam int TILE_W = 16;
+  localparam int TILE_W = 12;
 
   // Draw events, registered to keep the link pins away from the counters
   logic               start_q;
@@ -137,14 +137,14 @@ module srt_epoch
   logic [TILE_W-1:0] retire_count;
   logic [TILE_W-1:0] launch_count_next;
   logic [TILE_W-1:0] retire_count_next;
-  logic              launch_count_zero;
+  logic              launch_count_full;
   logic              retire_count_zero;
 
   assign launch_live = live_q[launch_epoch_q];
   assign retire_live = live_q[retire_epoch_q];
   assign same_epoch = launch_epoch_q == retire_epoch_q;
 
-  assign launch_ok = launch_q & launch_live;
+  assign launch_ok = launch_q & launch_live & ~launch_count_full;
   assign last_ok = last_q & launch_live & draw_ref_q[launch_epoch_q];
 
   // A launch of the same epoch in the same cycle is counted first, so it covers the retire.
@@ -155,7 +155,7 @@ module srt_epoch
   assign retire_count = tiles_q[retire_epoch_q];
   assign launch_count_next = launch_count + 1'b1;
   assign retire_count_next = retire_count - 1'b1;
-  assign launch_count_zero = &launch_count;
+  assign launch_count_full = &launch_count;
   assign retire_count_zero = retire_count == TILE_W'(1);
 
   // Event errors, counted a cycle later
@@ -165,7 +165,7 @@ module srt_epoch
   logic        error_clk;
   logic [31:0] error_count_q;
 
-  assign error_adds = 2'(launch_q && !launch_live)
+  assign error_adds = 2'(launch_q && !launch_ok)
                     + 2'(last_q && !last_ok)
                     + 2'(retire_q && !retire_ok);
 
@@ -316,7 +316,7 @@ module srt_epoch
       end else if (start_here) begin
         tiles_zero_q[epoch] <= 1'b1;
       end else if (launch_here & ~retire_here) begin
-        tiles_zero_q[epoch] <= launch_count_zero;
+        tiles_zero_q[epoch] <= 1'b0;
       end else if (retire_here & ~launch_here) begin
         tiles_zero_q[epoch] <= retire_count_zero;
       end
