@@ -36,9 +36,10 @@ signoff_step() {
   grep -h "^SIGNOFF" "build/ci/$name.log" | sed 's/^/      /'
 }
 
-# Function of both levels on the RTL
-signoff_step slice_function signoff/srt_slice.toml --only lock,design,bench
-signoff_step top_function signoff/srt.toml --only lock,design,bench
+# Function of both levels on the RTL: the bench, its coverage, and the
+# mutants (the slice's own at its level, the top's with the slice kept)
+signoff_step slice_function signoff/srt_slice.toml --only lock,design,bench,coverage,mutants
+signoff_step top_function signoff/srt.toml --only lock,design,bench,coverage,mutants
 
 # Slice flow through placement, and its netlist against the RTL
 step slice_place make THREADS="$jobs" slice-place
