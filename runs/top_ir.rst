@@ -24,13 +24,14 @@ Run                                      VDD drop    VSS drop
 =======================================  ==========  ==========
 first placement (earlier slice)          2.56%       2.80%
 one strap a pad                          1.98%       1.52%
-every strap under a pad (this build)     1.97%       1.39%
+every strap under a pad (this build)     1.96%       1.39%
 trial: M8 and M9 at 2.0 um, 8.1/8.0 um   1.54%       1.11%
 =======================================  ==========  ==========
 
 The trial with wider and denser M8 and M9 straps read 0.4% less, but its extra via stacks from M8 down
 to the strip's M5 straps cut through M6 and M7: at global route the trunk's taps spread by 28.5 ps and
-the registers of both levels by 149 ps, against 10.3 and 68.3 ps. It was not kept.
+the registers of both levels by 149 ps, against 10.3 and 68.3 ps with the grid as it is. It was
+not kept.
 
-Open. VDD stays 0.03% under the share, on an estimate that counts each slice's power at one point.
+Open. VDD stays 0.04% under the share, on an estimate that reports each slice at one node.
 The sign-off command's own drop analysis needs the routed top and was not run.

@@ -35,10 +35,10 @@ first placement, placed slice views               0          501.6            n/
 no boxes, slice views from its clock tree         0          588.8            n/a
 no boxes, slices on tracks, same views            4          543.9            +117.2
 with boxes, same views                            4          326.4            +61.9
-with boxes, placed slice views (this build)       4          390.9            n/a
+with boxes, placed slice views (this build)       4          388.5            n/a
 ================================================  =========  ===============  ====================
 
 Figures are the top's arrival at the slice pins with ideal clocks at SS, from the placement's own
-budget report. In this build the worst ``ring_out`` uses 392.0 ps of its 500. The trials with the
+budget report. In this build the worst ``ring_out`` uses 398.9 ps of its 500. The trials with the
 slice views from its clock tree stage used views written in a scratch folder, before the routed
 slice's views existed. Flat timing of the ring hops was not run.

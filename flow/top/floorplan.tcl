@@ -65,32 +65,80 @@ puts [format "die %.3f x %.3f um" $width $height]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
+# Signal pins of an instance that lie off the routing tracks of their layer,
+# counted by layer. The router finds no way into such a pin.
+proc off_track_pins {inst} {
+  set block [ord::get_db_block]
+  set counts {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        set grid [$block findTrackGrid $layer]
+        set box [$iterm getBBox]
+        if {[$layer getDirection] eq "VERTICAL"} {
+          set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+          set tracks [$grid getGridX]
+        } else {
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+          set tracks [$grid getGridY]
+        }
+        if {[lsearch -sorted -integer $tracks $centre] < 0} {
+          dict incr counts [$layer getName]
+        }
+      }
+    }
+  }
+  return $counts
+}
+
 # Slices. Row A lies north of the strip at R0 (3, 2, 1, 0 from west to east)
 # and row B south of it at R180 (4, 5, 6, 7), so that every slice turns its
 # strip edge to the strip and the ring runs from each ring_out straight
-# across a channel into the next ring_in.
+# across a channel into the next ring_in. Each is moved onto the nearest
+# place where its pins meet the routing tracks. The router cannot enter a
+# pin off its tracks, so a slice that finds no such place is named here.
+# That move is up to half of 144 nm, where the M3 and M5 track grids meet,
+# so the slices are set out 144 nm closer than the channel allows, centred
+# in the die: set out at the channel itself, one channel came to 10.02 um.
 set row_a_y [expr {$slice_height + $strip}]
+set pin_grid 0.144
+set placed_channel [expr {floor(($slice_channel - $pin_grid) / $site_width) * $site_width}]
+set first_x [expr {($width - 4 * $slice_width - 3 * $placed_channel) / 2}]
 set columns {{3 4} {2 5} {1 6} {0 7}}
 foreach column $columns index {0 1 2 3} {
   lassign $column north south
-  set x [expr {$margin + $index * ($slice_width + $channel)}]
-  place_inst -name [$slices($north) getName] -location [list $x $row_a_y] -orientation R0 -status FIXED
-  place_inst -name [$slices($south) getName] -location [list $x 0] -orientation R180 -status FIXED
+  set x [expr {$first_x + $index * ($slice_width + $placed_channel)}]
+  foreach slice [list $north $south] y [list $row_a_y 0] orient {R0 R180} {
+    set name [$slices($slice) getName]
+    if {[catch {place_macro -macro_name $name -location [list $x $y] -orientation $orient} message]} {
+      puts "WARNING $name: $message"
+      place_inst -name $name -location [list $x $y] -orientation $orient -status FIXED
+    }
+  }
 }
 
-# Every slice on the site and row grid, and inside the die
+# Every slice inside the die, its pins checked against the tracks, and its
+# channels within the specification's 10 um
 set dbu [$block getDbUnitsPerMicron]
-set site_dbu [expr {round($site_width * $dbu)}]
-set row_dbu [expr {round($row_height * $dbu)}]
 foreach number [lsort [array names slices]] {
   set box [$slices($number) getBBox]
-  if {[$box xMin] % $site_dbu || [$box yMin] % $row_dbu} {
-    error "u_slice$number is off the placement grid at ([microns [$box xMin]], [microns [$box yMin]])"
-  }
   if {[$box xMin] < 0 || [$box yMin] < 0 || [microns [$box xMax]] > $width + 1e-6 || [microns [$box yMax]] > $height + 1e-6} {
     error "u_slice$number lies outside the die"
   }
-  puts [format "u_slice%s %s at (%.3f, %.3f)" $number [$slices($number) getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+  puts [format "u_slice%s %s at (%.3f, %.3f), pins off the tracks: %s" $number [$slices($number) getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]] [expr {[llength [off_track_pins $slices($number)]] ? [off_track_pins $slices($number)] : "none"}]]
+}
+foreach row {{3 2 1 0} {4 5 6 7}} {
+  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    set gap [microns [expr {[[$slices($east) getBBox] xMin] - [[$slices($west) getBBox] xMax]}]]
+    if {$gap > $slice_channel + 1e-6} {
+      error [format "the channel between u_slice%s and u_slice%s is %.3f um" $west $east $gap]
+    }
+  }
 }
 
 # Pins by interface. The west edge holds the dispatcher ports beside row B,

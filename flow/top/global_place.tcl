@@ -104,6 +104,46 @@ foreach {register slice pin} $by_pin_registers {
     [expr {$x_low / $dbu}] [expr {$x_high / $dbu}] [expr {$y_low / $dbu}] [expr {$y_high / $dbu}]]
 }
 
+# Ring registers in the end margins, in a box centred on the mean height of
+# the pins they serve
+set strip_middle [expr {([[[$block findInst u_slice4] getBBox] yMax] + [[[$block findInst u_slice3] getBBox] yMin]) / 2.0 / $dbu}]
+foreach {register side anchors} $margin_registers {
+  set heights [lmap anchor $anchors {
+    if {$anchor eq "strip"} {
+      set strip_middle
+    } else {
+      lassign [split $anchor /] slice pin
+      expr {[[[[$block findInst $slice] findITerm $pin] getBBox] yCenter] / $dbu}
+    }
+  }]
+  set y_centre [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+  set slice_edges [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? ($side eq "west" ? [[$inst getBBox] xMin] : [[$inst getBBox] xMax]) : [continue]}
+  }]
+  if {$side eq "west"} {
+    set x_low [expr {[$die xMin] / $dbu}]
+    set x_high [expr {[tcl::mathfunc::min {*}$slice_edges] / $dbu - $slice_halo}]
+  } else {
+    set x_low [expr {[tcl::mathfunc::max {*}$slice_edges] / $dbu + $slice_halo}]
+    set x_high [expr {[$die xMax] / $dbu}]
+  }
+  set y_low [expr {$y_centre - $margin_box_height / 2}]
+  set y_high [expr {$y_centre + $margin_box_height / 2}]
+  set insts [lmap inst [$block getInsts] {expr {[string first $register [$inst getName]] == 0 ? $inst : [continue]}}]
+  if {![llength $insts]} {
+    error "no register $register, which should stand in the $side margin"
+  }
+  set name [string map {. _} $register]_margin
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [on_grid $x_low 0.054] [on_grid $y_low 0.27] [on_grid $x_high 0.054] [on_grid $y_high 0.27]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "%s: %d registers in the %s margin, x %.3f..%.3f, y %.3f..%.3f um" $register [llength $insts] $side \
+    $x_low $x_high $y_low $y_high]
+}
+
 global_placement -timing_driven -density $placement_density
 
 # Clock port behind a flop: back from its clock pin through clock gates,

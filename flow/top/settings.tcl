@@ -14,9 +14,12 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set clock_pin_layer M6
 
-# Routing
+# Routing. Clock nets keep to M4 and above: with M2 and M3 open to them,
+# the top tree's registers spread by 72 ps at FF at global route, against
+# 57 ps without.
 set min_routing_layer M2
 set max_routing_layer M7
+set min_clock_routing_layer M4
 
 # Taps
 set tap_distance 25
@@ -31,6 +34,17 @@ set mesh_pitch_m9 10.0
 set bump_site_pitch 25.0
 set bump_pad 16.0
 set bump_points 5
+
+# Clock tree. The trunk's buffers stand at most one segment apart, and its
+# wires on M6 and M7 have twice the usual width and spacing.
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_tap_cell BUFx12f_ASAP7_75t_L
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_segment_max 120.0
+set clock_root_offset 3.0
+set clock_trunk_layers M6-M7
+set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_tree_max_skew 25
 
 # Scan
 set core_scan_chains 7
@@ -67,6 +81,17 @@ set by_slice_vectors {
 set pin_box_size 10.0
 set by_pin_registers {
   u_ring.ring_error u_slice7 ring_out_valid
+}
+
+# Ring registers in the die's end margins, beside the ring pins they serve:
+# the crossing register midway between slice 3's ring_out and slice 4's
+# ring_in, the injection register midway between the strip's middle, where
+# its read data come from, and slice 0's ring_in. Each box spans the margin
+# and the given height.
+set margin_box_height 40.0
+set margin_registers {
+  u_ring.cross west {u_slice3/ring_out_valid u_slice4/ring_in_valid}
+  u_ring.head east {strip u_slice0/ring_in_valid}
 }
 
 # Drop estimate at the typical corner. Until its own run gives its power,

@@ -1,4 +1,4 @@
-# Slice views and the top's layout through placement, for the Makefile.
+# Slice views and the top's layout, for the Makefile.
 # Uses SLICE, TOP, SUMS, LOGS, FORCE and LAYOUT from it and from tools/tools.mk.
 
 VIEWS := $(SLICE)/views
@@ -8,7 +8,8 @@ TOP_KIT := flow/top/kit.tcl flow/top/settings.tcl flow/slice/kit.tcl $(VIEWS)/sr
 TOP_SDC := constraints/srt_func.sdc
 VIEW_CORNERS := SS TT FF
 
-.PHONY: slice-views top-floorplan top-taps top-pdn top-scan top-global-place top-place top-picture top-ir early-top-place
+.PHONY: slice-views top-floorplan top-taps top-pdn top-scan top-global-place top-place top-picture top-ir early-top-place \
+        top-htree top-cts top-route top-finish
 
 # Slice views: the abstract, and one timing model a corner, each corner in
 # a session of its own
@@ -54,6 +55,33 @@ $(TOP)/%.odb:
 	@mkdir -p $(TOP_LOGS)
 	$(LAYOUT) flow/top/$(basename $(notdir $<)).tcl > $(TOP_LOGS)/$(basename $(notdir $<)).log 2>&1 \
 	  || (tail -20 $(TOP_LOGS)/$(basename $(notdir $<)).log; exit 1)
+
+# Top clock tree, repair, routing and GDS, at the slow and the fast corner
+# against the routed slice's models of both
+ROUTED_SLICE_VIEWS := $(SLICE)/routed_views
+TOP_LATE_KIT := flow/top/corners.tcl flow/top/reports.tcl flow/top/settings.tcl flow/slice/corners.tcl \
+  $(ROUTED_SLICE_VIEWS)/srt_slice.lef $(ROUTED_SLICE_VIEWS)/srt_slice_SS.lib $(ROUTED_SLICE_VIEWS)/srt_slice_FF.lib
+
+top-htree: $(TOP)/7_htree.odb
+top-cts: $(TOP)/8_repair.odb
+top-route: $(TOP)/final.odb
+top-finish: $(TOP)/final.gds
+
+$(TOP_SUMS)/htree.sum: flow/top/htree.tcl $(TOP_LATE_KIT) $(TOP_SDC) $(TOP)/6_place.odb
+$(TOP_SUMS)/repair.sum: flow/top/repair.tcl $(TOP_LATE_KIT) $(TOP_SDC) $(TOP)/7_htree.odb
+$(TOP_SUMS)/route.sum: flow/top/route.tcl $(TOP_LATE_KIT) $(TOP_SDC) $(TOP)/8_repair.odb
+$(TOP_SUMS)/gds.sum: flow/top/gds.py $(ROUTED_SLICE_VIEWS)/srt_slice.lef $(TOP)/final.def $(SLICE)/final.gds
+
+$(TOP)/7_htree.odb: $(TOP_SUMS)/htree.sum
+$(TOP)/8_repair.odb: $(TOP_SUMS)/repair.sum
+$(TOP)/final.odb: $(TOP_SUMS)/route.sum
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb
+
+# The GDS is merged by KLayout, with the slice's own GDS in each slice
+$(TOP)/final.gds: $(TOP_SUMS)/gds.sum
+	klayout -zz -rd def_file=$(TOP)/final.def -rd slice_gds=$(SLICE)/final.gds -rd gds_file=$@ -r flow/top/gds.py \
+	  > $(TOP_LOGS)/gds.log 2>&1 || (tail -20 $(TOP_LOGS)/gds.log; exit 1)
+	@tail -2 $(TOP_LOGS)/gds.log
 
 # Picture of the placed top. The router draws none, so OpenROAD's GUI draws
 # it on an offscreen display.

@@ -1,0 +1,40 @@
+# Top timing repair behind the clock tree, at both corners
+
+source flow/top/corners.tcl
+source flow/top/settings.tcl
+source flow/top/reports.tcl
+
+read_db build/srt/7_htree.odb
+
+# The port budgets now count from the mean clock arrival at the registers
+set ::clock_tree_built 1
+read_constraints constraints/srt_func.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  puts "tree built, $corner: setup [worst_slack -max -corner $corner] hold [worst_slack -min -corner $corner]"
+}
+
+# A buffer on every port, and a buffer tree for the scan enable and test
+# mode, which case analysis would leave driving all their loads
+buffer_ports
+repair_design -case_ports
+detailed_placement
+
+# Repair at both corners. Hold is repaired to a margin over the wires to
+# come, since routing and extraction read it a little worse.
+set setup_margin 15
+set hold_margin 10
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+check_constrained
+
+estimate_parasitics -placement
+stage_reports repair
+
+write_db build/srt/8_repair.odb
+write_def build/srt/8_repair.def

@@ -1,0 +1,89 @@
+# Top routing on M2 to M7, repair on the routes, fill and the final views
+
+source flow/top/corners.tcl
+source flow/top/settings.tcl
+source flow/top/reports.tcl
+
+read_db build/srt/8_repair.odb
+set ::clock_tree_built 1
+read_constraints constraints/srt_func.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set reports build/srt/reports
+file mkdir $reports
+
+# Overflow of the last global route, from the router's congestion table
+proc route_globally {args} {
+  with_output_to_variable log {
+    global_route -verbose {*}$args
+  }
+  puts $log
+  foreach line [split $log \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow]} {
+      return $overflow
+    }
+  }
+  error "global route printed no congestion table"
+}
+
+# Global route
+set overflow [route_globally -congestion_report_file $reports/route_congestion.rpt]
+estimate_parasitics -global_routing
+stage_reports global_route [dict create overflow $overflow]
+
+# Repair on the global routes, then a new global route of the repaired
+# netlist. Slew and load were repaired at placement. A second design repair
+# here took 22,000 buffers against wire lengths that no limit asks for, and
+# setup came out 200 ps worse, so only timing is repaired.
+set setup_margin 10
+set hold_margin 5
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+set overflow [route_globally]
+estimate_parasitics -global_routing
+stage_reports global_route_repaired [dict create overflow $overflow]
+if {$overflow > 0} {
+  error "global route overflows by $overflow"
+}
+write_db build/srt/9_global_route.odb
+
+# Detailed route
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $reports/route_antennas.rpt]
+if {$antennas > 0} {
+  repair_antennas "" -jumper_only
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $reports/route_antennas.rpt]
+}
+
+# Fill. Every gap in the rows gets a filler of its neighbours' flavour, so
+# that the wells and implants run unbroken between the taps.
+set fillers [lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]
+filler_placement [concat {*}$fillers]
+check_placement
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Router violations left, counted from its report
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set channel [open $reports/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+
+# Final views, written ahead of extraction, which drops the router's patches
+write_db build/srt/final.odb
+write_def build/srt/final.def
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R {*}$fillers] build/srt/final.v
+
+# Timing on extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/srt/final.spef
+read_spef build/srt/final.spef
+stage_reports route [dict create overflow $overflow router_violations $violations antenna_violations $antennas]
