@@ -10,7 +10,7 @@ RUN_CHECK := sh checks/run.sh
 FOUR_STATE := sh tools/fourstate_sim.sh
 
 CHECK_NAMES := flat-timing clock-tree scan-shift reset-x reset-x-netlist utilization vt-mix hold-buffers ir-split
-BAD_NAMES := $(filter-out reset-x-netlist,$(CHECK_NAMES))
+BAD_NAMES := $(filter-out reset-x-netlist,$(CHECK_NAMES)) scan-ports
 
 .PHONY: checks checks-bad $(foreach name,$(CHECK_NAMES),check-$(name)) $(foreach name,$(BAD_NAMES),check-$(name)-bad)
 
@@ -93,6 +93,21 @@ check-scan-shift-bad:
 	@grep -q "^FAIL scan shift" $(CHECKS)/bad/scan/sim.log \
 	  || { echo "the scan shift check did not fail in simulation, see $(CHECKS)/bad/scan/sim.log"; exit 1; }
 	@echo "the scan shift check failed on its bad netlist, as it must"
+
+# The chain trace must also stop on a scan input port that reaches
+# functional logic, which the functional constraints rule out
+check-scan-ports-bad:
+	@mkdir -p $(CHECKS)/bad/ports
+	@awk -f tests/cases/scan_port_bad.awk $(lastword $(SCAN_NETLISTS)) > $(CHECKS)/bad/scan_port_bad.v
+	@rm -f $(CHECKS)/bad/ports/scan_design.svh
+	@if SCAN_NETLISTS="$(filter-out $(lastword $(SCAN_NETLISTS)),$(SCAN_NETLISTS)) $(CHECKS)/bad/scan_port_bad.v" \
+	  SCAN_TOP=$(SCAN_TOP) SCAN_WORK=$(CHECKS)/bad/ports \
+	  $(RUN_CHECK) "scan chains" $(CHECKS)/bad/ports/chains.log \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) checks/scan_chains.tcl > /dev/null; then \
+	  echo "the chain trace passed a scan input that drives functional logic"; exit 1; fi
+	@grep -q "also drives" $(CHECKS)/bad/ports/chains.log \
+	  || { echo "the chain trace did not name the stray load, see $(CHECKS)/bad/ports/chains.log"; exit 1; }
+	@echo "the chain trace failed on a scan input that drives functional logic, as it must"
 
 # No control output unknown after reset, on the RTL and on the synthesized
 # netlists of both levels

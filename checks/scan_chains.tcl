@@ -44,8 +44,11 @@ if {$chain_count == 0} {
 }
 
 # Next stops of a chain from one net: scan inputs of flops and scan outputs,
-# through buffers and inverters, each with the inverters passed on the way
-proc stops_ahead {net} {
+# through buffers and inverters, each with the inverters passed on the way.
+# From a scan_in port (strict) any other load is a stop of its own, since
+# the functional constraints cut these ports on the grounds that they reach
+# scan inputs alone.
+proc stops_ahead {net {strict 0}} {
   set found {}
   set queue [list [list $net 0]]
   set seen {}
@@ -65,13 +68,20 @@ proc stops_ahead {net} {
       if {[string match SDFH* $master]} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend found [list flop $inst $inverted]
+        } elseif {$strict} {
+          lappend found [list logic $inst $inverted]
         }
         continue
       }
       switch -regexp -- $master {
         {^(BUF|HB)} {set step 0}
         {^INV} {set step 1}
-        default {continue}
+        default {
+          if {$strict} {
+            lappend found [list logic $inst $inverted]
+          }
+          continue
+        }
       }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -102,7 +112,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length 0
   set inverted 0
   while 1 {
-    set ahead [stops_ahead $net]
+    set ahead [stops_ahead $net [expr {$length == 0}]]
+    foreach stop $ahead {
+      if {[lindex $stop 0] eq "logic"} {
+        lappend faults "scan_in\[$chain\] also drives [[lindex $stop 1] getName], which is not a scan input"
+      }
+    }
     if {[llength $ahead] != 1} {
       lappend faults "chain $chain forks or stops after $length flops"
       break

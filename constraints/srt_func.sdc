@@ -106,3 +106,12 @@ set_input_delay {*}$apb -max 4000 [get_ports {scan_in[39]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$apb -max 4000 [get_ports {scan_out[39]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[39]}]
+
+# Scan data in functional mode. scan_en is held low, so scan_in reaches only
+# the unselected input of a scan flop, and scan_out changes only in shift.
+# The slice's timing model carries its scan arcs unconditionally, since one
+# model serves both modes, so these paths are cut here and timed in shift
+# mode. The scan chain trace of the own checks shows that every scan_in port
+# leads only to scan inputs and every scan_out port only from a chain's end.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
