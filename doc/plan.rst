@@ -497,7 +497,7 @@ Pins and layers
      - M4 and M6
    * - Slice strip-edge pins (all but the ring)
      - slice south at R0
-     - M5 and M3
+     - M3
    * - Slice ``ring_in_*``
      - slice east at R0
      - M4, outer half of the edge
@@ -505,8 +505,12 @@ Pins and layers
      - slice west at R0
      - M4, outer half of the edge
 
-A slice has about 470 strip-edge pins, which at four M5 tracks (0.192 um) need about 90 um of its
-108 um edge, so they are split between M5 and M3. Each ring edge has 276 pins, which at two M4
+A slice has about 470 strip-edge pins, which at two M3 tracks (0.072 um) need about 34 um of its
+103 um edge, outside the stretches under the supply straps. They use M3 alone because row B
+stands at R180. A rotated slice's pin lies on the top's track only if the slice's x offset suits
+that layer's pitch and offset, and for M3 (36 nm pitch, 9 nm offset) and M5 (48 nm, 12 nm) no
+offset suits both. An earlier layout with pins on both layers left 1,008 row B pins without
+router access. Each ring edge has 276 pins, which at two M4
 tracks (0.096 um) need about 27 um.
 
 Slices route on M1 to M5. The top routes signals up to M7, with the clock tree and the strip's long

@@ -147,11 +147,14 @@ set_io_pin_constraint -pin_names $lookup_side -region bottom:0-[expr {$middle - 
 set_io_pin_constraint -pin_names $bind_side -region bottom:[expr {$middle + 1.0}]-$width
 place_pin -pin_name clk -layer [lindex $pin_layers_vertical end] -location [list $middle 0] -force_to_die_boundary
 
-# The supply straps run down to the strip edge on the pin layer, so the
-# stretches under them are kept free of pins. Each pair starts half a strap
-# left of its offset. A strap is wide metal on M5 and wants 0.072 um to a
-# pin, so we keep 0.15 um clear on either side, which also leaves the pin a
-# track for its wire.
+# Strip-edge pins stay on M3 alone. The top places row B at R180, and no
+# x position puts a rotated slice's pins on the top's M3 and M5 tracks at
+# once (their pitches of 36 and 48 nm with offsets of 9 and 12 nm leave
+# them 6 nm apart), so a second vertical pin layer loses its access there.
+#
+# The supply straps' via stacks land on M3 over the edge row's rail, so
+# the stretches under each strap pair are kept free of pins, with 0.15 um
+# clear on either side.
 set strap_pair [expr {2 * $supply_width + $supply_spacing}]
 set pin_clearance 0.15
 set excluded {}

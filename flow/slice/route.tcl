@@ -64,6 +64,14 @@ repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair adds its buffers after the slew repair, and one of the weak
+# ones drove a 15 fF net to 0.344 ns at sign-off, against 0.32. The global
+# routes' estimate had put it under 0.288, so slews are repaired once more
+# with a quarter of the limit in hand.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 25
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 set overflow [route_globally]
 check_placement

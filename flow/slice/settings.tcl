@@ -7,7 +7,7 @@ set macro_halo 2.0
 set ring_pin_band 28.0
 set strip_margin 4.32
 set pin_layer_horizontal M4
-set pin_layers_vertical {M3 M5}
+set pin_layers_vertical {M3}
 
 # Routing
 set min_routing_layer M2
