@@ -121,3 +121,34 @@ failed without a figure, because the bench's gate-level workload did not compile
 simulator wrote for the bench task ``release_stream`` defines one symbol twice. The static drop
 against the slice's 1.0% is therefore not known yet. The function checks and a whole sign-off run
 were not run on these layouts.
+
+Run 6: strip-edge pins on M3 alone
+----------------------------------
+
+The top's detailed route stopped on the row B slices, which stand at R180 (DRT-0073, 1,008 pins
+with no access point). A rotated slice's pin lies on the top's track only when the slice's x
+offset suits that layer, and no offset suits both M3 (36 nm pitch, 9 nm offset) and M5 (48 nm,
+12 nm). We moved every strip-edge pin, the clock pin included, to M3 and kept the stretches under
+the supply straps free, because the straps' via stacks land on M3 over the edge row's rail. A
+first try without those exclusions left eight M3 spacing faults against VSS at the edge.
+
+Sign-off then failed one slew, a hold buffer driving 15 fF::
+
+  fail slew/func/SS: 1 pins over; worst rebuffer1116/Y 0.3437 ns (at most 0.32)
+
+Hold repair adds its buffers after the slew repair, and the global routes' estimate put that net
+well under the limit. A second slew repair after hold repair, with 25% of the limit in hand, upsized
+six cells and added one buffer. With ``--only slack,electrical,clocks`` the command then passed:
+
+=============================  ==========  ==========
+Figure                         Run 5       Run 6
+=============================  ==========  ==========
+Setup at SS (sign-off)         +48.0 ps    +46.6 ps
+Hold at FF (sign-off)          +10.5 ps    +8.5 ps
+Clock skew at flops            18.0 ps     13.0 ps
+Clock latency at SS            203 ps      188 ps
+Cells                          28,980      28,744
+SLVT cells                     4.7%        3.7%
+Hold buffers, share of area    2.97%       2.18%
+Router violations              0           0
+=============================  ==========  ==========
