@@ -158,7 +158,7 @@ is still outstanding). Versions that no live epoch can see any more are dropped.
 most four versions that live epochs can see. A fifth mismatch holds the lane until an older epoch
 drains.
 
-Each slice has ``N_ENTRIES`` descriptor entries (256 in this release, set between 192 and 256).
+Each slice has ``N_ENTRIES`` descriptor entries (192 in this release, set between 192 and 256).
 When they are all in use, a mismatch holds the lane until a drain frees one.
 
 
@@ -291,9 +291,10 @@ A lookup is without contention when it meets none of these:
 * the other port taking the same slice in its grant cycle
 * a bind writing the slot's chain row in the lookup's L1 cycle
 * a bind or a fill that has waited its turn taking the slice's chain port or RAMs
+* a replayed lookup that has the turn at its port
 * an entry whose descriptor is still being fetched
 
-Each of the first four costs the lookup one or more turns at its port, and the last adds the
+Each of the first five costs the lookup one or more turns at its port, and the last adds the
 L2's read time. The specification's bound for a lookup without contention is 10 cycles, so one
 cycle is spare.
 
