@@ -42,3 +42,52 @@ The record check needs a run with ``--record``, which is made with the last whol
 The DRC check ran the kit's deck on 36 of the die's 132 windows, as the command chooses. The
 fake RAMs and regfiles have no layout and were taken as their LEF pins. Their power and every path
 through them rest on typical-only views, so those figures are estimates.
+
+Whole run at abc46c2: SIGNOFF PASS
+----------------------------------
+
+After the pins moved to M3 and the slew fix (3620c73), we ran signoff run
+signoff/srt_slice.toml -j 5 --record on the routed slice of abc46c2, again from a second
+checkout with no locked limits beside it, so the lock check was not compared in this run. It is
+compared by every landing run in the project's own tree. The run took about 18 minutes and wrote
+runs/signoff.csv, which the record check compares with later runs::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 19 s
+  PASS  grid         7 of 7 items passed, 25 s
+  PASS  size         2 of 2 items passed, 26 s
+  PASS  structure    6 of 6 items passed, 30 s
+  PASS  design       14 of 14 items passed, 44 s
+  PASS  lvs          7 of 7 items passed, 91 s
+  PASS  routing      6 of 6 items passed, 177 s
+  PASS  equiv        6 of 6 items passed, 224 s
+  PASS  crossings    2 of 2 items passed, 287 s
+  PASS  macros       11 of 11 items passed, 427 s
+  PASS  bench        15 of 15 items passed, 651 s
+  PASS  power        3 of 3 items passed, 652 s
+  PASS  rtl          6 of 6 items passed, 655 s
+  PASS  coverage     3 of 3 items passed, 661 s
+  PASS  parasitics   3 of 3 items passed, 713 s
+  PASS  electrical   13 of 13 items passed, 713 s
+  PASS  slack        36 of 36 items passed, 715 s
+  PASS  ir           2 of 2 items passed, 715 s
+  PASS  corners      11 of 11 items passed, 715 s
+  PASS  drc          3 of 3 items passed, 726 s
+  PASS  gatesim      24 of 24 items passed, 829 s
+  PASS  exceptions   3 of 3 items passed, 991 s
+  PASS  clocks       10 of 10 items passed, 991 s
+  PASS  constrained  19 of 19 items passed, 991 s
+  PASS  sdc          20 of 20 items passed, 992 s
+  PASS  mutants      2 of 2 items passed, 1070 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS srt_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup slack at SS was +46.6 ps and hold slack at FF +8.5 ps, with 28,744 cells and 0.33% of
+static drop. The mutant check of this run used the testbench before its last three directed
+sequences and caught 27 of 30 and 17 of 20.
