@@ -88,6 +88,6 @@ runs/signoff.csv, which the record check compares with later runs::
   N/A   record       20 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS srt_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
 
-Setup slack at SS was +46.6 ps and hold slack at FF +8.5 ps, with 28,744 cells and 0.33% of
+Setup slack at SS was +46.6 ps and hold slack at FF +8.5 ps, with 28,744 cells and 0.51% of
 static drop. The mutant check of this run used the testbench before its last three directed
 sequences and caught 27 of 30 and 17 of 20.
