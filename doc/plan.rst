@@ -434,6 +434,24 @@ utilization of the area that the macros and their keep-outs leave: the synthesiz
 scan flops needs 3,926 um\ :sup:`2` of cells after placement, which is 56.7% of the 6,930
 um\ :sup:`2` left free. The outline is fixed at RTL freeze from this measured cell area.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0c0c2bc, with ``N_ENTRIES`` at 192. The outlines are fixed with it:
+
+=============  =======================  ================
+Level          Outline (um)             Area (um\ :sup:`2`)
+=============  =======================  ================
+``srt_slice``  102.924 x 113.400        11,671.6
+``srt``        459.702 x 272.160        125,112.5
+=============  =======================  ================
+
+The slice's outline is the least that its macros and ring pins allow, and the cells of the frozen
+RTL fill 55.3% of the area left by macros and keep-outs at the start of placement (3,832 of
+6,930 um\ :sup:`2`), short of the 56% that the specification starts from. A smaller outline
+would need a narrower RAM channel or a lower ring pin band, so this stands as an open item.
+Later RTL changes need a reason from a report, a review or a failing test.
+
 Die
 ---
 
