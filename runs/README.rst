@@ -14,6 +14,7 @@ slice synthesis 192    525e218   synthesis       +1 (est.)  0       n/a    n/a  
 slice placement        75125ff   detailed place  +59.5      0       -27    n/a       n/a  25,791, 56.7%
 slice placement        f194980   detailed place  +55.7      0       -27    n/a       n/a  25,768, 56.7%
 slice route            aec5209   GDS             +48.0 (s)  0       +10.5  0         0    28,980, 65.8%
+slice route, M3 pins   3620c73   GDS, sign-off   +46.6 (s)  0       +8.5   0         0    28,744, 65.6%
 top placement          449ff63   detailed place  +30.5      0       -9.4   0.8% die  n/a  42,801
 bench workload         ae92316   RTL simulation  n/a        n/a     n/a    n/a       n/a  n/a
 =====================  ========  ==============  =========  ======  =====  ========  ===  ==============
@@ -21,6 +22,10 @@ bench workload         ae92316   RTL simulation  n/a        n/a     n/a    n/a  
 Records
 -------
 
-``n_entries.rst``, ``throughput.rst``, ``placement.rst`` and ``slice_route.rst`` hold the runs that set ``N_ENTRIES``,
+``n_entries.rst``, ``throughput.rst``, ``placement.rst``, ``slice_route.rst``, ``signoff_slice.rst``
+and ``mutants.rst`` hold the runs that set ``N_ENTRIES``,
 the range builder's credit fix, the first placements of both levels and the first route of the slice. Figures marked (s)
 come from the sign-off command; hold is at FF. ``slice_routed.png`` is the routed slice.
+``signoff.csv`` is written by the sign-off command's ``--record`` option and holds the figures
+that its record check compares later runs with. The ``top_*.rst`` records cover the top's clock
+tree, routing, ring input path and static drop.
