@@ -769,9 +769,21 @@ module srt_bind
 
   assign bind_credit = bind_credit_q;
 
-  no_fifo_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // A random start state runs for a few cycles before the reset arrives,
+  // so the checks wait for the first reset
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_fifo_overflow : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(in_valid_q && (fifo_count_q == 4'(FIFO_DEPTH)) && !fifo_pop));
-  no_queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_queue_overflow : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(queue_push && queue_valid_q[1] && !queue_pop));
+`endif
 
 endmodule

@@ -230,9 +230,21 @@ module srt_entry_table
 
   assign entry_state = state_padded[state_entry];
 
-  alloc_only_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // A random start state runs for a few cycles before the reset arrives,
+  // so the checks wait for the first reset
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  alloc_only_free : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     alloc_valid |-> (state_q[alloc_entry] == ENTRY_FREE));
-  fill_only_fetching : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fill_only_fetching : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     fill_valid |-> (state_q[fill_entry] == ENTRY_FETCHING));
+`endif
 
 endmodule

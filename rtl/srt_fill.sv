@@ -186,7 +186,19 @@ module srt_fill
   assign fill_error = event_error_q;
   assign rsp_fill_done = done_q;
 
-  no_buffer_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // A random start state runs for a few cycles before the reset arrives,
+  // so the checks wait for the first reset
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_buffer_overflow : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(buffer_full && ring_take_q && !head_write));
+`endif
 
 endmodule

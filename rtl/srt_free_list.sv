@@ -198,6 +198,18 @@ module srt_free_list
   assign head_valid = (queue_count_q != 3'd0);
   assign head_entry = queue_entries[read_ptr_q];
 
-  take_only_when_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_take |-> head_valid);
+`ifndef SYNTHESIS
+  // A random start state runs for a few cycles before the reset arrives,
+  // so the checks wait for the first reset
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  take_only_when_ready : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) head_take |-> head_valid);
+`endif
 
 endmodule

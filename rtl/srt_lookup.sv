@@ -306,7 +306,19 @@ module srt_lookup
   assign rsp_status = rsp_status_q;
   assign rsp_data = rsp_data_q;
 
-  picked_entry_in_use : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // A random start state runs for a few cycles before the reset arrives,
+  // so the checks wait for the first reset
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  picked_entry_in_use : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (l4_valid_q && l4_read_q) |-> (l4_state_q != ENTRY_FREE));
+`endif
 
 endmodule
