@@ -188,11 +188,19 @@ module srt_fill
 
 `ifndef SYNTHESIS
   // A random start state runs for a few cycles before the reset arrives,
-  // so the checks wait for the first reset
+  // and the unit's reset register can pulse low in them while the ring and
+  // the top still carry garbage. The checks wait for a reset held for the
+  // specification's four cycles.
   bit reset_seen = 1'b0;
+  int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n !== 1'b0) begin
+      reset_cycles <= 0;
+    end else begin
+      reset_cycles <= reset_cycles + 1;
+    end
+    if (reset_cycles >= 3 && rst_n === 1'b0) begin
       reset_seen <= 1'b1;
     end
   end
