@@ -23,11 +23,18 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# The slice is timed by the routed slice's views, which the top's stages
+# from the clock tree on also use. An early run of the placed top, which
+# needs only the placed slice, names those views instead with
+# -D slice_views=build/srt_slice/views.
+[vars]
+slice_views = "build/srt_slice/routed_views"
+
 [[macro]]
 name = "srt_slice"
-lef = "build/srt_slice/views/srt_slice.lef"
+lef = "$slice_views/srt_slice.lef"
 gds = "build/srt_slice/final.gds"
-lib = { slow = "build/srt_slice/views/srt_slice_SS.lib", typical = "build/srt_slice/views/srt_slice_TT.lib", fast = "build/srt_slice/views/srt_slice_FF.lib" }
+lib = { slow = "$slice_views/srt_slice_SS.lib", typical = "$slice_views/srt_slice_TT.lib", fast = "$slice_views/srt_slice_FF.lib" }
 
 [[mutants.keep]]
 module = "srt_slice"

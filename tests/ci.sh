@@ -55,7 +55,7 @@ step top_place make THREADS="$jobs" top-place
 
 # Constraints and taps of both levels before routing
 signoff_step slice_early signoff/srt_slice.toml --early build/srt_slice/6_place.def
-signoff_step top_early signoff/srt.toml --early build/srt/6_place.def
+signoff_step top_early signoff/srt.toml --early build/srt/6_place.def -D slice_views=build/srt_slice/views
 
 if [ ${#missed[@]} -gt 0 ]; then
   echo "missed: ${missed[*]}"

@@ -101,11 +101,32 @@ proc off_track_pins {inst} {
 # across a channel into the next ring_in. Each is moved onto the nearest
 # place where its pins meet the routing tracks. The router cannot enter a
 # pin off its tracks, so a slice that finds no such place is named here.
-# That move is up to half of 144 nm, where the M3 and M5 track grids meet,
-# so the slices are set out 144 nm closer than the channel allows, centred
-# in the die: set out at the channel itself, one channel came to 10.02 um.
+#
+# The slice's vertical pins are all on one layer, so the move is less than
+# one track pitch of that layer. The slices are set out that much closer
+# than the channel allows, centred in the die, so that no channel grows
+# past the specification's 10 um.
 set row_a_y [expr {$slice_height + $strip}]
-set pin_grid 0.144
+set vertical_pin_layers {}
+foreach mterm [$slice_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set layer [$shape getTechLayer]
+      if {[$layer getDirection] eq "VERTICAL" && [lsearch $vertical_pin_layers [$layer getName]] < 0} {
+        lappend vertical_pin_layers [$layer getName]
+      }
+    }
+  }
+}
+if {[llength $vertical_pin_layers] != 1} {
+  error "slice pins on the strip edge lie on $vertical_pin_layers, where one vertical layer is expected"
+}
+set tracks [[$block findTrackGrid [[$db getTech] findLayer $vertical_pin_layers]] getGridX]
+set pin_grid [microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+puts [format "slice strip-edge pins on %s, track pitch %.3f um" $vertical_pin_layers $pin_grid]
 set placed_channel [expr {floor(($slice_channel - $pin_grid) / $site_width) * $site_width}]
 set first_x [expr {($width - 4 * $slice_width - 3 * $placed_channel) / 2}]
 set columns {{3 4} {2 5} {1 6} {0 7}}
@@ -124,13 +145,21 @@ foreach column $columns index {0 1 2 3} {
 # Every slice inside the die, its pins checked against the tracks, and its
 # channels within the specification's 10 um
 set dbu [$block getDbUnitsPerMicron]
+set stranded {}
 foreach number [lsort [array names slices]] {
   set box [$slices($number) getBBox]
   if {[$box xMin] < 0 || [$box yMin] < 0 || [microns [$box xMax]] > $width + 1e-6 || [microns [$box yMax]] > $height + 1e-6} {
     error "u_slice$number lies outside the die"
   }
+  set off_track [off_track_pins $slices($number)]
   puts [format "u_slice%s %s at (%.3f, %.3f), pins off the tracks: %s" $number [$slices($number) getOrient] \
-    [microns [$box xMin]] [microns [$box yMin]] [expr {[llength [off_track_pins $slices($number)]] ? [off_track_pins $slices($number)] : "none"}]]
+    [microns [$box xMin]] [microns [$box yMin]] [expr {[llength $off_track] ? $off_track : "none"}]]
+  if {[llength $off_track]} {
+    lappend stranded u_slice$number
+  }
+}
+if {[llength $stranded]} {
+  error "pins off the routing tracks on $stranded"
 }
 foreach row {{3 2 1 0} {4 5 6 7}} {
   foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {

@@ -6,6 +6,18 @@ source flow/top/settings.tcl
 source flow/top/reports.tcl
 
 read_db build/srt/6_place.odb
+
+# The top was placed with the placed slice's abstract and goes on with the
+# routed slice's. Both must agree, header aside, or the floorplan is stale.
+proc abstract_text {file} {
+  set channel [open $file]
+  set lines [lsearch -all -inline -not -glob [split [read $channel] \n] {#*}]
+  close $channel
+  return $lines
+}
+if {[abstract_text build/srt_slice/views/srt_slice.lef] ne [abstract_text $slice_views/srt_slice.lef]} {
+  error "the placed and the routed slice abstracts differ, so the top must be placed again"
+}
 read_constraints constraints/srt_func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
@@ -76,7 +88,9 @@ proc clock_buffer {name cell x y input} {
   $inst setPlacementStatus FIRM
   lappend taken [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  # The net takes a name of its own: a wire named like its buffer breaks
+  # netlist readers and the parasitics' name map
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -163,8 +177,10 @@ foreach iterm [$clock_net getITerms] {
 puts "clock pins moved to the top's tap: $moved"
 
 # Trunk routing. Each trunk net keeps to M6 and M7 at double width and
-# spacing.
-create_ndr -name clock_trunk -width [list $clock_trunk_layers *2] -spacing [list $clock_trunk_layers *2]
+# spacing. The rule names its layer range with a colon, and skips a range
+# written M6-M7 with only a warning.
+set rule_layers [string map {- :} $clock_trunk_layers]
+create_ndr -name clock_trunk -width [list $rule_layers *2] -spacing [list $rule_layers *2]
 set trunk_names [lmap net $trunk_nets {$net getName}]
 foreach name $trunk_names {
   assign_ndr -ndr clock_trunk -net $name
@@ -201,9 +217,11 @@ estimate_parasitics -placement
 # Balance. The top's registers should see each edge when the slices'
 # registers do, on average, and a slice's own tree comes from its timing
 # model. Where the top's tree is the slower, its tap takes the trunk just
-# ahead of the first split. Where it is the faster, delay buffers go in
-# front of the tap, one buffer's delay measured first, until the top's mean
-# is within half a buffer of the slices'.
+# ahead of the first split, and if it is still the slower, delay buffers go
+# in front of the split, which delays all eight slices alike. Where it is
+# the faster, delay buffers go in front of the top's tap. Either way one
+# buffer's delay is measured first, and buffers are added until the means
+# are within half a buffer.
 proc clock_gap {} {
   set figures [clock_figures slow]
   set gap [expr {[dict get $figures slice_mean] - [dict get $figures top_mean]}]
@@ -211,8 +229,33 @@ proc clock_gap {} {
     [dict get $figures slice_mean] [dict get $figures top_mean] $gap]
   return $gap
 }
+proc delay_ahead {pin_name name gap location} {
+  global block clock_delay_cell
+  set pin [get_pins $pin_name]
+  set before [lindex [clock_arrival $pin slow] 1]
+  set delay [insert_buffer -buffer_cell $clock_delay_cell -load_pins $pin -location $location \
+    -buffer_name $name -net_name $name]
+  set delay [$block findInst [get_full_name $delay]]
+  estimate_parasitics -placement
+  set step [expr {[lindex [clock_arrival $pin slow] 1] - $before}]
+  set wanted [expr {round($gap / $step)}]
+  puts [format "one delay buffer adds %.1f ps, so %s takes %d" $step $pin_name $wanted]
+  if {$wanted == 0} {
+    set iterm [[$block findInst [lindex [split $pin_name /] 0]] findITerm [lindex [split $pin_name /] 1]]
+    set delay_net [[$delay findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect [[$delay findITerm A] getNet]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+    return 0
+  }
+  for {set delays 1} {$delays < $wanted} {incr delays} {
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins $pin -location $location \
+      -buffer_name $name -net_name $name
+  }
+  return $delays
+}
 set gap [clock_gap]
-set tap_input [get_pins clock_top_tap/A]
 if {$gap < 0} {
   set feed_net [[[$block findInst clock_split] findITerm A] getNet]
   set tap_iterm [[$block findInst clock_top_tap] findITerm A]
@@ -222,39 +265,34 @@ if {$gap < 0} {
   puts "the top's tap moved ahead of the first split"
   set gap [clock_gap]
 }
-set delays 0
+set top_delays 0
+set slice_delays 0
 if {$gap > 0} {
-  set before [lindex [clock_arrival $tap_input slow] 1]
-  set location [list [expr {$split_x + 2.0}] [expr {$y_middle + 1.0}]]
-  set delay [insert_buffer -buffer_cell $clock_delay_cell -load_pins $tap_input -location $location \
-    -buffer_name clock_top_delay -net_name clock_top_delay]
-  set delay [$block findInst [get_full_name $delay]]
-  estimate_parasitics -placement
-  set step [expr {[lindex [clock_arrival $tap_input slow] 1] - $before}]
-  set wanted [expr {round($gap / $step)}]
-  puts [format "one delay buffer adds %.1f ps, so the top's tap takes %d" $step $wanted]
-  if {$wanted == 0} {
-    set tap_iterm [[$block findInst clock_top_tap] findITerm A]
-    set feed_net [[$delay findITerm A] getNet]
-    set delay_net [[$delay findITerm Y] getNet]
-    $tap_iterm disconnect
-    $tap_iterm connect $feed_net
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $delay_net
-  } else {
-    set delays 1
-  }
-  while {$delays < $wanted} {
-    insert_buffer -buffer_cell $clock_delay_cell -load_pins $tap_input -location $location \
-      -buffer_name clock_top_delay -net_name clock_top_delay
-    incr delays
-  }
+  set top_delays [delay_ahead clock_top_tap/A clock_top_delay $gap \
+    [list [expr {$split_x + 2.0}] [expr {$y_middle + 1.0}]]]
+} else {
+  set slice_delays [delay_ahead clock_split/A clock_slice_delay [expr {-$gap}] \
+    [list [expr {$split_x - 2.0}] [expr {$y_middle + 1.0}]]]
 }
 detailed_placement
 check_placement
 estimate_parasitics -placement
-puts "balanced with $delays delay buffers"
+puts "balanced with $top_delays delay buffers ahead of the top's tap and $slice_delays ahead of the split"
 clock_gap
+
+# Tree on global routes. The routed branches come out longer than the tree
+# builder priced them, so the stage also gives its clock figures on global
+# routes, with the port budgets counted from the routed tree.
+global_route
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints constraints/srt_func.sdc
+foreach corner {slow fast} {
+  set figures [clock_figures $corner]
+  puts [format "global route, %s: tap spread %.1f ps, insertion %.1f ps, spread at registers %.1f ps" $corner \
+    [dict get $figures tap_spread] [dict get $figures insertion_max] [dict get $figures spread_both_levels]]
+}
+estimate_parasitics -placement
 
 # Neither the trunk's buffers nor its wires are resized, moved or buffered
 # again by the repairs that follow
@@ -267,7 +305,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-stage_reports htree [dict create trunk_nets [llength $trunk_nets] top_delay_buffers $delays]
+stage_reports htree [dict create trunk_nets [llength $trunk_nets] top_delay_buffers $top_delays slice_delay_buffers $slice_delays]
 
 write_db build/srt/7_htree.odb
 write_def build/srt/7_htree.def

@@ -21,14 +21,14 @@ buffer_ports
 repair_design -case_ports
 detailed_placement
 
-# Repair at both corners. Hold is repaired to a margin over the wires to
-# come, since routing and extraction read it a little worse.
+# Repair at both corners. Hold waits for the global routes of the route
+# stage. On placement estimates the tree's routed branches and the early
+# gates read tens of picoseconds off, so hold is repaired once, where it
+# can be judged.
 set setup_margin 15
-set hold_margin 10
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 check_constrained

@@ -35,11 +35,20 @@ stage_reports global_route [dict create overflow $overflow]
 # Repair on the global routes, then a new global route of the repaired
 # netlist. Slew and load were repaired at placement. A second design repair
 # here took 22,000 buffers against wire lengths that no limit asks for, and
-# setup came out 200 ps worse, so only timing is repaired.
+# setup came out 200 ps worse, so only timing is repaired. Hold is repaired
+# here alone. A margin of 12 ps in place of 5 wanted 14,600 hold buffers,
+# 10.9% of the cell area, and still left -1.4 ps at FF once extracted.
 set setup_margin 10
 set hold_margin 5
 repair_timing -setup -setup_margin $setup_margin
+
+# The functional constraints cut the scan data ports, but shift mode times
+# their hold into each chain's first flop against the same min delay of 0
+# at the mean clock arrival. The cut is lifted for hold repair alone, or
+# those paths miss hold in shift by up to 44 ps at sign-off.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin $hold_margin
+set_false_path -from [get_ports {scan_in[*]}]
 detailed_placement
 check_placement
 set overflow [route_globally]

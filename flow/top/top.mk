@@ -1,10 +1,13 @@
 # Slice views and the top's layout, for the Makefile.
 # Uses SLICE, TOP, SUMS, LOGS, FORCE and LAYOUT from it and from tools/tools.mk.
 
+# The top through placement reads the placed slice's views, which CI also
+# builds. The stages from the clock tree on read the routed slice's views.
+# Both abstracts come from the slice's floorplan and agree pin for pin.
 VIEWS := $(SLICE)/views
 TOP_SUMS := $(TOP)/sums
 TOP_LOGS := $(TOP)/logs
-TOP_KIT := flow/top/kit.tcl flow/top/settings.tcl flow/slice/kit.tcl $(VIEWS)/srt_slice.lef $(VIEWS)/srt_slice_SS.lib
+TOP_KIT := flow/top/kit.tcl flow/top/abstract.tcl flow/top/constrained.tcl flow/top/settings.tcl flow/slice/kit.tcl $(VIEWS)/srt_slice.lef $(VIEWS)/srt_slice_SS.lib
 TOP_SDC := constraints/srt_func.sdc
 VIEW_CORNERS := SS TT FF
 
@@ -59,7 +62,7 @@ $(TOP)/%.odb:
 # Top clock tree, repair, routing and GDS, at the slow and the fast corner
 # against the routed slice's models of both
 ROUTED_SLICE_VIEWS := $(SLICE)/routed_views
-TOP_LATE_KIT := flow/top/corners.tcl flow/top/reports.tcl flow/top/settings.tcl flow/slice/corners.tcl \
+TOP_LATE_KIT := flow/top/corners.tcl flow/top/abstract.tcl flow/top/constrained.tcl flow/top/reports.tcl flow/top/settings.tcl flow/slice/corners.tcl \
   $(ROUTED_SLICE_VIEWS)/srt_slice.lef $(ROUTED_SLICE_VIEWS)/srt_slice_SS.lib $(ROUTED_SLICE_VIEWS)/srt_slice_FF.lib
 
 top-htree: $(TOP)/7_htree.odb
@@ -67,7 +70,7 @@ top-cts: $(TOP)/8_repair.odb
 top-route: $(TOP)/final.odb
 top-finish: $(TOP)/final.gds
 
-$(TOP_SUMS)/htree.sum: flow/top/htree.tcl $(TOP_LATE_KIT) $(TOP_SDC) $(TOP)/6_place.odb
+$(TOP_SUMS)/htree.sum: flow/top/htree.tcl $(TOP_LATE_KIT) $(TOP_SDC) $(VIEWS)/srt_slice.lef $(TOP)/6_place.odb
 $(TOP_SUMS)/repair.sum: flow/top/repair.tcl $(TOP_LATE_KIT) $(TOP_SDC) $(TOP)/7_htree.odb
 $(TOP_SUMS)/route.sum: flow/top/route.tcl $(TOP_LATE_KIT) $(TOP_SDC) $(TOP)/8_repair.odb
 $(TOP_SUMS)/gds.sum: flow/top/gds.py $(ROUTED_SLICE_VIEWS)/srt_slice.lef $(TOP)/final.def $(SLICE)/final.gds
@@ -100,4 +103,4 @@ $(TOP)/reports/ir_summary.txt: $(TOP)/6_place.odb flow/top/ir.tcl flow/top/setti
 
 # Constraints and taps of the placed top
 early-top-place: $(TOP)/6_place.odb
-	signoff run signoff/srt.toml --early $(TOP)/6_place.def
+	signoff run signoff/srt.toml --early $(TOP)/6_place.def -D slice_views=$(VIEWS)
