@@ -116,3 +116,40 @@ sources.VSS = [
   ["M9", 282.500, 262.500], ["M9", 292.500, 262.500], ["M9", 332.500, 262.500], ["M9", 342.500, 262.500], ["M9", 382.500, 262.500],
   ["M9", 392.500, 262.500], ["M9", 432.500, 262.500], ["M9", 442.500, 262.500],
 ]
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arsize", "axi_arburst"]
+reason = "every read is an INCR burst of 32-byte beats from a 32-byte aligned address, of at most eight beats, so these AXI fields are fixed by the interface description"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an APB access starts when PSEL rises and ends with PREADY after the handshake to the core, which takes more than one cycle, so PENABLE carries nothing the block needs (interface description, APB registers)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack_q", "u_apb.request_q"]
+reason = "request and acknowledge toggles of the APB handshake, each through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_core_reset_sync.meta"]
+reason = "the APB reset also resets the core side of the handshake, through a synchronizer of the core clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.addr_q", "u_apb.write_q", "u_apb.wdata_q"]
+reason = "address, direction and write data are held from PSEL until the acknowledge returns, and the core takes them only after the request toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_error_q", "u_apb.core_rdata_q"]
+reason = "the core's answer is held until the next request, and the APB side loads it only once the acknowledge toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan data reaches only scan inputs, which functional mode never selects since it holds scan_en low"
