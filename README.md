@@ -9,34 +9,39 @@ the slices on a registered ring and answers two tile-dispatcher ports.
 
 ![Placed top: two rows of four slices with the strip between them](runs/top_placed.png)
 
-The design is **not signed off**. It has been synthesized and placed at full size at both
-levels. Clock trees, routing, GDS and the sign-off command's full run are the next work.
+**The design is not signed off.** The slice gives SIGNOFF PASS. The top reaches a routed, merged
+GDS, but its sign-off run fails on routing against the slice's abstract, static drop, a hold
+miss of 2.2 ps, nine slews and one gate-level start state (see Open). The RTL is frozen at
+0c0c2bc, with the outlines in the specification (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
-Figures come from the run named beside them (see runs/README.rst). Placement figures are the
-router's own timing at SS with ideal clocks, scan flops, clock gates, 5% OCV and the
-specification's uncertainty, not the sign-off command's. Figures that rest on the fakeram and
-fakeregfile models are estimates.
+Each figure names the commit and run that gave it (runs/README.rst holds the run table).
+"Sign-off" figures come from the installed `signoff` command; "router" figures from the layout
+tool's own timing. Figures that rest on the fakeram and fakeregfile models are estimates.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Core clock at SS, slice | 909 ps | WNS +55.7 ps, TNS 0, placed | f194980, slice placement |
-| Core clock at SS, top | 909 ps | WNS +30.5 ps, TNS 0, placed | 449ff63, top placement |
-| Hold at FF | 0 ps slack | not run (needs clock trees) | |
-| Handles compared per cycle | 8 | 8.000 | ae92316, bench workload |
-| Descriptors filled per cycle | 1 | 1.000 | ae92316, bench workload |
-| Descriptors returned per cycle | 2 | 2.000 | ae92316, bench workload |
-| Lookup latency without contention | 10 cycles | 9 cycles | ae92316, bench workload |
-| Cells | about 206,000 | 217,839 synthesized (8 x 23,996 + 25,871) | f194980, synthesis |
-| SRAMs | 48 | 48 | f194980, synthesis |
-| Slice utilization at start | 56% | 56.7% | f194980, slice placement |
-| SLVT share | at most 35% | slice 3.1% placed, top 0.8% synthesized | f194980 |
-| H-tree tap arrival spread | 20 ps | not run | |
-| Insertion delay, root to flop | 600 ps | not run | |
-| Skew at flops | 100 ps | not run | |
-| Hold buffers | at most 10% of cell area | not run | |
-| Static IR drop, slice + top | 3% per rail | top estimate 2.56% VDD, 2.80% VSS against its 2.0% share (open) | 449ff63, top placement |
+| Setup at SS, slice | 909 ps | +46.6 ps slack, sign-off | abc46c2, slice whole sign-off |
+| Hold at FF, slice | 0 ps slack | +8.5 ps, sign-off | abc46c2, slice whole sign-off |
+| Setup at SS, top | 909 ps | +25.0 ps slack, sign-off | 26aec95, top whole sign-off |
+| Hold at FF, top | 0 ps slack | -2.2 ps on 2 endpoints, sign-off (open) | 26aec95, top whole sign-off |
+| Flat timing, both levels | met at SS and FF | setup +52.7 ps at SS, hold -12.0 ps at FF, with 28 drivers unextracted (open) | trial top layout before 26aec95, own check |
+| Handles compared per cycle | 8 | 8.000 | 159d3ac, bench workload |
+| Descriptors filled per cycle | 1 | 1.000 | 159d3ac, bench workload |
+| Descriptors returned per cycle | 2 | 2.000 | 159d3ac, bench workload |
+| Lookup latency without contention | 10 cycles | 9 cycles | 159d3ac, bench workload |
+| Cells | about 206,000 | 217,555 synthesized (8 x 23,996 + 25,587) | 0c0c2bc, synthesis |
+| SRAMs | 48 | 48 | 0c0c2bc |
+| Slice utilization at start | 56% | 55.3%, outline at its least size (open) | 3620c73, own check |
+| SLVT share | at most 35% | slice 3.7%, top 13.3%, flat 5.4% | 3620c73, 4fb2784, own check |
+| H-tree tap arrival spread | 20 ps | 7.6 ps at SS | 26aec95, top route (router) |
+| Insertion delay, root to flop | 600 ps | 467 ps at SS | 26aec95, top route (router) |
+| Skew at flops, both levels | 100 ps | 69.1 ps at SS, 42.2 ps at FF | 26aec95, top route (router) |
+| Hold buffers | at most 10% of cell area | top 7.75%, slice 2.18% | 26aec95, 3620c73 |
+| Static IR drop, slice + top | 3% per rail | slice 0.51%; top 5.62% VDD, 5.52% VSS against its 2.0% share (open) | abc46c2, 26aec95, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | slice 28 and 18, top 29 and 20 | 09d2507, landing checks (runs/mutants.rst) |
+| Coverage, lines and branches | 90% | slice 100%, top 99.7% and 99.5% | landing checks |
 
 The design is 6% over the planned cell count with `N_ENTRIES` at 192, the smallest the
 specification accepts. The top's notice FIFOs, burst table and relay registers make it larger than
@@ -44,12 +49,22 @@ planned (runs/n_entries.rst). No function was cut.
 
 ## Open
 
-* Clock trees, routing, GDS and hand-off views at both levels; the sign-off command's full run.
-* The top's IR estimate is over its share, and slice 0's `ring_in` path used 501.6 ps of its
-  500 ps budget at the placed top.
-* Mutants and coverage are not yet in CI.
-* The project's own checks of the targets that the sign-off command doesn't measure (flat timing,
-  scan shift, four-state simulation, clock tree targets, hold buffers, IR split).
+* Top routing check: the top's router reads the slice's abstract with its obstructions trimmed to
+  the outline, while the sign-off command reads the abstract as written, whose obstructions reach
+  23 nm past the outline and cover the pins. It counts 3,576 M3 shorts and about 350 spacing
+  faults at the slice edges. The abstract must keep the layout's own shapes instead.
+* Top static drop of 5.6% against its 2.0% share, with each slice at its own 50.8 mW; the
+  placement estimate had given 1.96%. The M8 and M9 mesh and the bump feed need more metal.
+* Top hold at FF (-2.2 ps on two FIFO scan paths) and nine slews up to 0.350 ns at SS behind a
+  setup-repair buffer: the next ECO round.
+* Top gate-level run from one random start: a slice assertion fired before the reset arrived.
+  The assertions now wait for a reset held four cycles (the commit after the run); the run was
+  not repeated.
+* Flat timing across both levels ran only on a trial top layout before 26aec95, whose H-tree nets
+  shared their buffers' names and lost their parasitics (28 drivers). Hold at FF read -12.0 ps
+  there. The nets are renamed, and the check was not repeated on the final top.
+* Slice utilization at start is 55.3%, not 56%: its outline is already at the least width and
+  height that the macros and ring pins allow.
 
 ## Use
 
@@ -57,10 +72,13 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the sign-off command's function checks at both levels, the slice flow through placement
-with its equivalence check, the floorplan and guard checks, the top through placement, and the
-early sign-off of both levels. Other targets: `make synth-slice synth-top`, `make slice-place`,
-`make top-place`, `make bench`, `make model`.
+It runs the sign-off command's function checks at both levels (bench, coverage and mutants), the
+slice flow through placement with its equivalence check, the floorplan and guard checks, the
+slice's placed views, the top through placement, and the early sign-off of both levels. Other
+targets: `make synth-slice synth-top`, `make slice-finish` (slice to GDS and hand-off views),
+`make top-finish` (top to merged GDS), `make signoff` (every level, then the own checks),
+`make checks` and `make checks-bad`, `make bench`, `make model` (protocol models; needs the
+Debian package rumur).
 
 The installed `signoff` command is a tool the project needs: it is the project's sign-off, and
 `signoff/` holds its configuration for both levels. The synthesis, layout, simulation and
@@ -76,7 +94,7 @@ equivalence tools, their versions and which runs each step are in tools/README.r
 | constraints/ | SDC by level and mode |
 | flow/ | layout stages of the slice and the top |
 | checks/ | the project's own checks |
-| signoff/ | sign-off configuration and the specification's limits |
+| signoff/ | sign-off configuration, the specification's limits and the pending list |
 | designs/ | design descriptions for the sign-off command |
 | doc/ | specification, interface, design review |
 | runs/ | run table, run records and layout pictures |
