@@ -16,7 +16,7 @@ slice placement        f194980   detailed place  +55.7      0       -27    n/a  
 slice route            aec5209   GDS             +48.0 (s)  0       +10.5  0         0    28,980, 65.8%
 slice route, M3 pins   3620c73   GDS, sign-off   +46.6 (s)  0       +8.5   0         0    28,744, 65.6%
 top placement          449ff63   detailed place  +30.5      0       -9.4   0.8% die  n/a  42,801
-top route              26aec95   merged GDS      +25.0 (s)  0       -2.2   0         0    53,501
+top route              26aec95   merged GDS      +16.0 (s)  0       -2.2   0         0    53,501
 bench workload         ae92316   RTL simulation  n/a        n/a     n/a    n/a       n/a  n/a
 =====================  ========  ==============  =========  ======  =====  ========  ===  ==============
 

@@ -4,7 +4,7 @@ First whole sign-off run of the top
 We ran ``signoff run signoff/srt.toml -j 8 --record`` on the routed top of 26aec95 with the
 routed slice of 3620c73 merged in, from a second checkout of the same files beside the project.
 That checkout had no locked limits beside it, so the lock check was not compared in this run. The
-run took over half an hour. Its lines, as printed before the DRC check ended::
+run took over half an hour. Its lines, as printed before the DRC check ended (the run then ended with SIGNOFF FAIL, 19 passed)::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   frozen       the configuration freezes nothing
@@ -62,4 +62,12 @@ misses and what follows from each:
   17 nm past the outline in the layout itself, so a trimmed copy is not enough either. The
   abstract must keep the layout's own shapes, and the top must be placed and routed on it again.
 
-Each miss stands in signoff/pending with its figure. Nothing here is signed off.
+* drc. The deck ran on 258 of the die's 1,288 windows and found 1,610 markers of M6.W.2 (M6 wider
+  than 640 nm) in the strip and 245 of V7.M7.EN.1 (enclosure of V7 by M7), which stock blocks do
+  not have. The M6 and M7 shapes of the power via stacks and of the trunk's wide rule are the
+  suspects. We have not read them yet.
+* levels. The slice's passing report predates the assertion-only changes to the slice units, so
+  the slice's whole run must be repeated on the current RTL, although its netlist is unchanged.
+
+Setup slack at SS was +16.0 ps, power 427 mW. The run wrote the top's figures into
+runs/signoff.csv. Each miss stands in signoff/pending with its figure. Nothing here is signed off.

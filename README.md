@@ -24,7 +24,7 @@ tool's own timing. Figures that rest on the fakeram and fakeregfile models are e
 |---|---|---|---|
 | Setup at SS, slice | 909 ps | +46.6 ps slack, sign-off | abc46c2, slice whole sign-off |
 | Hold at FF, slice | 0 ps slack | +8.5 ps, sign-off | abc46c2, slice whole sign-off |
-| Setup at SS, top | 909 ps | +25.0 ps slack, sign-off | 26aec95, top whole sign-off |
+| Setup at SS, top | 909 ps | +16.0 ps slack, sign-off | 26aec95, top whole sign-off |
 | Hold at FF, top | 0 ps slack | -2.2 ps on 2 endpoints, sign-off (open) | 26aec95, top whole sign-off |
 | Flat timing, both levels | met at SS and FF | setup +52.7 ps at SS, hold -12.0 ps at FF, with 28 drivers unextracted (open) | trial top layout before 26aec95, own check |
 | Handles compared per cycle | 8 | 8.000 | 159d3ac, bench workload |
