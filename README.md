@@ -10,8 +10,9 @@ the slices on a registered ring and answers two tile-dispatcher ports.
 ![Placed top: two rows of four slices with the strip between them](runs/top_placed.png)
 
 **The design is not signed off.** The slice gives SIGNOFF PASS. The top reaches a routed, merged
-GDS, but its sign-off run fails on routing against the slice's abstract, static drop, a hold
-miss of 2.2 ps, nine slews and one gate-level start state (see Open). The RTL is frozen at
+GDS, but its sign-off run fails on routing against the slice's abstract, static drop, two DRC
+rules on M6 and V7, a hold miss of 2.2 ps, nine slews, one gate-level start state and a slice
+report that predates the last assertion change (see Open). The RTL is frozen at
 0c0c2bc, with the outlines in the specification (doc/plan.rst, RTL freeze).
 
 ## Targets and results
@@ -63,6 +64,10 @@ planned (runs/n_entries.rst). No function was cut.
 * Flat timing across both levels ran only on a trial top layout before 26aec95, whose H-tree nets
   shared their buffers' names and lost their parasitics (28 drivers). Hold at FF read -12.0 ps
   there. The nets are renamed, and the check was not repeated on the final top.
+* Top DRC: 1,610 markers of M6.W.2 (M6 wider than 640 nm) and 245 of V7.M7.EN.1, which stock
+  blocks do not have; the power via stacks and the trunk's wide rule are the suspects.
+* The slice's whole sign-off run must be repeated on the current RTL, whose slice units changed
+  only in their assertions (same netlist), before the top's levels check can pass.
 * Slice utilization at start is 55.3%, not 56%: its outline is already at the least width and
   height that the macros and ring pins allow.
 
