@@ -35,14 +35,14 @@ tool's own timing. Figures that rest on the fakeram and fakeregfile models are e
 | Cells | about 206,000 | 217,555 synthesized (8 x 23,996 + 25,587) | 0c0c2bc, synthesis |
 | SRAMs | 48 | 48 | 0c0c2bc |
 | Slice utilization at start | 56% | 55.3%, outline at its least size (open) | 3620c73, own check |
-| SLVT share | at most 35% | slice 3.7%, top 13.3%, flat 5.4% | 3620c73, 4fb2784, own check |
+| SLVT share | at most 35% | slice 3.7%, top 13.3%, flat 5.4% | slice 3620c73; top and flat on a trial top layout before 26aec95; own check |
 | H-tree tap arrival spread | 20 ps | 7.6 ps at SS | 26aec95, top route (router) |
 | Insertion delay, root to flop | 600 ps | 467 ps at SS | 26aec95, top route (router) |
 | Skew at flops, both levels | 100 ps | 69.1 ps at SS, 42.2 ps at FF | 26aec95, top route (router) |
 | Hold buffers | at most 10% of cell area | top 7.75%, slice 2.18% | 26aec95, 3620c73 |
 | Static IR drop, slice + top | 3% per rail | slice 0.51%; top 5.62% VDD, 5.52% VSS against its 2.0% share (open) | abc46c2, 26aec95, sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | slice 28 and 18, top 29 and 20 | 09d2507, landing checks (runs/mutants.rst) |
-| Coverage, lines and branches | 90% | slice 100%, top 99.7% and 99.5% | landing checks |
+| Coverage, lines and branches | 90% | slice 100%, top 99.7% and 99.5% | 09d2507, landing checks |
 
 The design is 6% over the planned cell count with `N_ENTRIES` at 192, the smallest the
 specification accepts. The top's notice FIFOs, burst table and relay registers make it larger than
