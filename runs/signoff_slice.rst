@@ -91,3 +91,11 @@ runs/signoff.csv, which the record check compares with later runs::
 Setup slack at SS was +46.6 ps and hold slack at FF +8.5 ps, with 28,744 cells and 0.51% of
 static drop. The mutant check of this run used the testbench before its last three directed
 sequences and caught 27 of 30 and 17 of 20.
+
+Whole run at 4d3a311: SIGNOFF PASS
+----------------------------------
+
+The slice units' assertions changed twice after abc46c2 (they now wait for a reset held four
+cycles), which left the netlist unchanged, byte for byte. We repeated the whole run with
+``--record`` on the same layout at 4d3a311, from a second checkout as before. It passed again,
+26 checks, with the same timing and drop figures, and mutants at 28 of 30 and 18 of 20.

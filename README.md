@@ -9,10 +9,10 @@ the slices on a registered ring and answers two tile-dispatcher ports.
 
 ![Placed top: two rows of four slices with the strip between them](runs/top_placed.png)
 
-**The design is not signed off.** The slice gives SIGNOFF PASS. The top reaches a routed, merged
+**The design is not signed off.** The slice gives SIGNOFF PASS (whole run at 4d3a311). The top reaches a routed, merged
 GDS, but its sign-off run fails on routing against the slice's abstract, static drop, two DRC
 rules on M6 and V7, a hold miss of 2.2 ps, nine slews, one gate-level start state and a slice
-report that predates the last assertion change (see Open). The RTL is frozen at
+report that predated the last assertion change (see Open). The RTL is frozen at
 0c0c2bc, with the outlines in the specification (doc/plan.rst, RTL freeze).
 
 ## Targets and results
@@ -66,8 +66,8 @@ planned (runs/n_entries.rst). No function was cut.
   there. The nets are renamed, and the check was not repeated on the final top.
 * Top DRC: 1,610 markers of M6.W.2 (M6 wider than 640 nm) and 245 of V7.M7.EN.1, which stock
   blocks do not have; the power via stacks and the trunk's wide rule are the suspects.
-* The slice's whole sign-off run must be repeated on the current RTL, whose slice units changed
-  only in their assertions (same netlist), before the top's levels check can pass.
+* The top's levels check read a slice report older than the slice units' last assertion change.
+  The slice's run was repeated at 4d3a311 and passed; the top's run was not repeated.
 * Slice utilization at start is 55.3%, not 56%: its outline is already at the least width and
   height that the macros and ring pins allow.
 
