@@ -78,6 +78,49 @@ write_timing_model -library_name srt_slice_$corner -cell_name srt_slice $views/s
 report_checks -path_delay max -to [all_outputs] -format end -group_path_count 5 > $views/srt_slice_$corner.rpt
 report_checks -path_delay min -to [all_outputs] -format end -group_path_count 5 >> $views/srt_slice_$corner.rpt
 
+# The abstract keeps the layout's own shapes, so that the top's router and
+# sign-off see the same metal, the few shapes that reach past the outline
+# included (the edge rows' supply via pads, 17 nm on M3). It then gets one
+# obstruction over the whole outline on each of the slice's routing layers,
+# M1 to M5, so that no top wire runs inside the slice on them. The pins on
+# the outline's edge stay reachable from outside, as pins of the block.
+proc write_slice_abstract {file} {
+  set real $file.shapes
+  write_abstract_lef $real
+  set channel [open $real]
+  set lines [split [read $channel] \n]
+  close $channel
+  file delete $real
+
+  set width ""
+  set height ""
+  set out {}
+  set in_obstruction 0
+  set added 0
+  foreach line $lines {
+    regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      if {$width eq ""} {
+        error "$real gives no SIZE before its obstructions"
+      }
+      foreach layer {M1 M2 M3 M4 M5} {
+        lappend out "      LAYER $layer ;" "        RECT  0 0 $width $height ;"
+        incr added
+      }
+      set in_obstruction 0
+    }
+    lappend out $line
+  }
+  if {$added != 5} {
+    error "$real has no obstruction section to add the outline to"
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $out \n]
+  close $channel
+}
+
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/srt_slice.lef
+  write_slice_abstract $views/srt_slice.lef
 }

@@ -8,15 +8,9 @@ source flow/top/reports.tcl
 read_db build/srt/6_place.odb
 
 # The top was placed with the placed slice's abstract and goes on with the
-# routed slice's. Both must agree, header aside, or the floorplan is stale.
-proc abstract_text {file} {
-  set channel [open $file]
-  set lines [lsearch -all -inline -not -glob [split [read $channel] \n] {#*}]
-  close $channel
-  return $lines
-}
-if {[abstract_text build/srt_slice/views/srt_slice.lef] ne [abstract_text $slice_views/srt_slice.lef]} {
-  error "the placed and the routed slice abstracts differ, so the top must be placed again"
+# routed slice's. Their size and pins must agree, or the floorplan is stale.
+if {[abstract_pin_text build/srt_slice/views/srt_slice.lef] ne [abstract_pin_text $slice_views/srt_slice.lef]} {
+  error "the placed and the routed slice abstracts differ in size or pins, so the top must be placed again"
 }
 read_constraints constraints/srt_func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
