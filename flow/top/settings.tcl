@@ -28,9 +28,17 @@ set tap_distance 25
 set strip_supply_layer M5
 set strip_supply_width 0.12
 set strip_supply_pitch 2.7
-set mesh_width 1.6
-set mesh_pitch_m8 10.8
-set mesh_pitch_m9 10.0
+# M8 straps are 0.6 um wide, so that the M6 and M7 pads of the via stacks
+# below them stay under M6's greatest width of 0.64 um and hold as many cut
+# rows as each other (1.6 um straps gave 1,610 M6.W.2 and 245 V7.M7.EN.1
+# markers). The kit wants 1 um between long M8 or M9 edges, which sets the
+# least pitches. Placed-top drop estimates, VDD and VSS: 1.6 um straps at
+# 10.8 and 10.0 um pitch 5.30% and 4.35%; 0.6 um M8 at 3.24 um 2.52% and
+# 2.52%; with M9 at 5.4 um 2.17% and 2.31%.
+set mesh_width_m8 0.6
+set mesh_pitch_m8 3.24
+set mesh_width_m9 1.6
+set mesh_pitch_m9 5.4
 set bump_site_pitch 25.0
 set bump_pad 16.0
 set bump_points 5
@@ -94,11 +102,13 @@ set margin_registers {
   u_ring.head east {strip u_slice0/ring_in_valid}
 }
 
-# Drop estimate at the typical corner. Until its own run gives its power,
-# each slice counts at 45 mW: 30 mW of logic, read from the placed slice at
-# the typical corner with an input activity of 0.2 and no clock tree, and
-# the specification's 2.5 mW for each of its six SRAMs.
+# Drop estimate at the typical corner. Each slice counts at 50.8 mW, its
+# own sign-off run's power at the typical corner.
 set ir_supply 0.70
 set ir_input_activity 0.2
 set ir_source_size 1.6
-set slice_power_estimate 0.045
+set slice_power 0.0508
+set ir_layer_resistance {
+  M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8
+  M5 0.463 V5 11.8 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401
+}

@@ -97,9 +97,9 @@ $(TOP)/6_place.png: $(TOP)/6_place.odb flow/top/picture.tcl
 # Static drop of the placed top at the typical corner, fed at the bump points
 top-ir: $(TOP)/reports/ir_summary.txt
 
-$(TOP)/reports/ir_summary.txt: $(TOP)/6_place.odb flow/top/ir.tcl flow/top/settings.tcl $(VIEWS)/srt_slice_TT.lib
-	$(LAYOUT) flow/top/ir.tcl > $(TOP_LOGS)/ir.log 2>&1 || (tail -20 $(TOP_LOGS)/ir.log; exit 1)
-	@grep -E "^Net|Percentage drop" $@
+$(TOP)/reports/ir_summary.txt: $(TOP)/6_place.odb flow/top/ir.tcl flow/top/settings.tcl $(VIEWS)/srt_slice.lef $(VIEWS)/srt_slice_TT.lib
+	openroad -threads $(THREADS) -no_splash -exit flow/top/ir.tcl > $(TOP_LOGS)/ir.log 2>&1 || (tail -20 $(TOP_LOGS)/ir.log; exit 1)
+	@grep "^Net" $@
 
 # Constraints and taps of the placed top
 early-top-place: $(TOP)/6_place.odb
