@@ -1,4 +1,6 @@
-# Top routing on M2 to M7, repair on the routes, fill and the final views
+# Top routing on M2 to M7, repair on the routes, fill and the routed views.
+# The last slews and hold misses are repaired on the extracted routes by the
+# ECO stage (flow/top/eco.tcl), which writes the final views.
 
 source flow/top/corners.tcl
 source flow/top/settings.tcl
@@ -49,6 +51,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_path_exceptions -from [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin $hold_margin
 set_false_path -from [get_ports {scan_in[*]}]
+
 detailed_placement
 check_placement
 set overflow [route_globally]
@@ -86,13 +89,14 @@ if {[file exists $reports/route_drc.rpt]} {
   close $channel
 }
 
-# Final views, written ahead of extraction, which drops the router's patches
-write_db build/srt/final.odb
-write_def build/srt/final.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R {*}$fillers] build/srt/final.v
+# Routed views, written ahead of extraction, which drops the router's patches
+write_db build/srt/10_route.odb
+write_def build/srt/10_route.def
 
 # Timing on extracted parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/srt/final.spef
-read_spef build/srt/final.spef
+write_spef build/srt/10_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner build/srt/10_route.spef
+}
 stage_reports route [dict create overflow $overflow router_violations $violations antenna_violations $antennas]

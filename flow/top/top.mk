@@ -12,7 +12,7 @@ TOP_SDC := constraints/srt_func.sdc
 VIEW_CORNERS := SS TT FF
 
 .PHONY: slice-views top-floorplan top-taps top-pdn top-scan top-global-place top-place top-picture top-ir early-top-place \
-        top-htree top-cts top-route top-finish
+        top-htree top-cts top-route top-eco top-finish
 
 # Slice views: the abstract, and one timing model a corner, each corner in
 # a session of its own
@@ -59,7 +59,7 @@ $(TOP)/%.odb:
 	$(LAYOUT) flow/top/$(basename $(notdir $<)).tcl > $(TOP_LOGS)/$(basename $(notdir $<)).log 2>&1 \
 	  || (tail -20 $(TOP_LOGS)/$(basename $(notdir $<)).log; exit 1)
 
-# Top clock tree, repair, routing and GDS, at the slow and the fast corner
+# Top clock tree, repair, routing, the ECO on the routes and GDS, at the slow and the fast corner
 # against the routed slice's models of both
 ROUTED_SLICE_VIEWS := $(SLICE)/routed_views
 TOP_LATE_KIT := flow/top/corners.tcl flow/top/abstract.tcl flow/top/constrained.tcl flow/top/reports.tcl flow/top/settings.tcl flow/slice/corners.tcl \
@@ -67,18 +67,23 @@ TOP_LATE_KIT := flow/top/corners.tcl flow/top/abstract.tcl flow/top/constrained.
 
 top-htree: $(TOP)/7_htree.odb
 top-cts: $(TOP)/8_repair.odb
-top-route: $(TOP)/final.odb
+top-route: $(TOP)/10_route.odb
+top-eco: $(TOP)/final.odb
 top-finish: $(TOP)/final.gds
 
 $(TOP_SUMS)/htree.sum: flow/top/htree.tcl $(TOP_LATE_KIT) $(TOP_SDC) $(VIEWS)/srt_slice.lef $(TOP)/6_place.odb
 $(TOP_SUMS)/repair.sum: flow/top/repair.tcl $(TOP_LATE_KIT) $(TOP_SDC) $(TOP)/7_htree.odb
 $(TOP_SUMS)/route.sum: flow/top/route.tcl $(TOP_LATE_KIT) $(TOP_SDC) $(TOP)/8_repair.odb
+$(TOP_SUMS)/eco.sum: flow/top/eco.tcl $(TOP_LATE_KIT) $(TOP_SDC) $(TOP)/10_route.odb
+$(TOP_SUMS)/eco2.sum: flow/top/eco2.tcl flow/top/eco.tcl $(TOP_LATE_KIT) $(TOP_SDC) $(TOP)/11_eco.odb
 $(TOP_SUMS)/gds.sum: flow/top/gds.py $(ROUTED_SLICE_VIEWS)/srt_slice.lef $(TOP)/final.def $(SLICE)/final.gds
 
 $(TOP)/7_htree.odb: $(TOP_SUMS)/htree.sum
 $(TOP)/8_repair.odb: $(TOP_SUMS)/repair.sum
-$(TOP)/final.odb: $(TOP_SUMS)/route.sum
-$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb
+$(TOP)/10_route.odb: $(TOP_SUMS)/route.sum
+$(TOP)/11_eco.odb: $(TOP_SUMS)/eco.sum
+$(TOP)/final.odb: $(TOP_SUMS)/eco2.sum
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
 # The GDS is merged by KLayout, with the slice's own GDS in each slice
 $(TOP)/final.gds: $(TOP_SUMS)/gds.sum

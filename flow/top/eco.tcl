@@ -1,0 +1,207 @@
+# Top ECO on the routed layout. The last slews and hold misses are repaired
+# against the extracted routes at both corners, and only the nets that the
+# repair touched are routed again. The first round (this file) reads the
+# routed top and repairs slews and hold; the second (eco2.tcl) repairs the
+# slews that the first round's routes left, and writes the final views.
+if {![info exists eco_in]} {
+  set eco_in build/srt/10_route
+  set eco_out build/srt/11_eco
+  set eco_stage eco
+  set eco_hold 1
+}
+
+source flow/top/corners.tcl
+source flow/top/settings.tcl
+source flow/top/reports.tcl
+
+read_db $eco_in.odb
+set ::clock_tree_built 1
+read_constraints constraints/srt_func.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_in.spef
+}
+
+set block [ord::get_db_block]
+set reports build/srt/reports
+file mkdir $reports
+
+# Where each cell stands and what it is, to find what the repair touched
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    dict set places [$inst getName] [list $x $y [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+# Pins over their slew limit, from the limit report
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The strongest cell of the same function and threshold flavour as a
+# driver's, by the drive in its name (BUFx12f over BUFx4), or "" if there
+# is none stronger
+proc cell_drive {name} {
+  if {[regexp {x(\d+)[a-z]*_ASAP7} $name -> drive]} {
+    return $drive
+  }
+  return 0
+}
+proc stronger_cell {cell} {
+  set name [get_name $cell]
+  if {![regexp {_ASAP7_75t_(\w+)$} $name -> flavour]} {
+    return ""
+  }
+  set best ""
+  set best_drive [cell_drive $name]
+  foreach other [sta::find_equiv_cells $cell] {
+    set other_name [get_name $other]
+    if {![string match *_ASAP7_75t_$flavour $other_name] || [string match *xp* $other_name]} {
+      continue
+    }
+    if {[cell_drive $other_name] > $best_drive} {
+      set best $other_name
+      set best_drive [cell_drive $other_name]
+    }
+  }
+  return $best
+}
+
+set fillers [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+remove_fillers
+set before [cell_places]
+global_route -start_incremental
+
+# Slews. The routed top has a few pins over the 320 ps limit behind long
+# wires. A general design repair here, with its margin of slew, added 7,227
+# buffers and touched 21,492 nets, and the detailed route that followed did
+# not settle. Only the drivers of the nets over the limit are made stronger,
+# in up to three rounds.
+set resized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set pins [slew_violators]
+  puts "eco: slew round $round: [llength $pins] pins over the limit"
+  if {![llength $pins]} {
+    break
+  }
+  set drivers [dict create]
+  foreach pin_name $pins {
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set changed 0
+  foreach inst_name [dict keys $drivers] {
+    set cell [get_lib_cells -of_objects [get_cells $inst_name]]
+    set stronger [stronger_cell $cell]
+    if {$stronger ne ""} {
+      replace_cell $inst_name $stronger
+      incr changed
+    }
+  }
+  incr resized $changed
+  if {!$changed} {
+    break
+  }
+}
+set left [slew_violators]
+puts "eco: $resized drivers made stronger, [llength $left] pins over the slew limit left"
+
+# Nets whose driver is already the strongest (BUFx24 on this layout) miss
+# by their wire alone. Design repair buffers those nets and no other: every
+# other net is held untouched while it runs.
+if {[llength $left]} {
+  set nets [dict create]
+  foreach pin_name $left {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    dict set nets [get_full_name $net] $net
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      puts "eco: left: $pin_name, driven by [get_full_name $driver] ([get_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]])"
+    }
+  }
+  set held [get_nets -hierarchical *]
+  set_dont_touch $held
+  unset_dont_touch [dict values $nets]
+  repair_design -slew_margin 10
+  unset_dont_touch $held
+  set left [slew_violators]
+  puts "eco: after buffering [dict size $nets] nets, [llength $left] pins over the slew limit left"
+}
+
+# Hold, to a margin of 2 ps at FF: sign-off read -2.2 ps where the router
+# read -1.5 ps on an earlier layout
+if {$eco_hold} {
+  set eco_hold_margin 2
+  unset_path_exceptions -from [get_ports {scan_in[*]}]
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_false_path -from [get_ports {scan_in[*]}]
+}
+detailed_placement
+check_placement
+
+# Nets of every cell that the repair added, moved or resized lose their
+# wires, so that the router lays them again
+set touched [dict create]
+set after [cell_places]
+dict for {name place} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $place} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets touched, $rewired wires taken up"
+global_route -end_incremental
+detailed_route -output_drc $reports/${eco_stage}_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $reports/${eco_stage}_antennas.rpt]
+
+filler_placement $fillers
+check_placement
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+set violations 0
+if {[file exists $reports/${eco_stage}_drc.rpt]} {
+  set channel [open $reports/${eco_stage}_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+
+# Views, written ahead of extraction, which drops the router's patches
+write_db $eco_out.odb
+write_def $eco_out.def
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $eco_out.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_out.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_out.spef
+}
+puts "eco: after: [llength [slew_violators]] pins over the slew limit"
+stage_reports $eco_stage [dict create router_violations $violations antenna_violations $antennas]
