@@ -36,9 +36,26 @@ proc cell_places {} {
   return $places
 }
 
-# Pins over their slew limit, from the limit report
+# Pins over their slew limit, from the limit report. The scan enable and
+# test mode nets are held constant by the functional constraints, which
+# leaves their slews unchecked here, while sign-off checks them (17 clock
+# gate SE pins up to 0.343 ns on a layout that read clean here). Their
+# case analysis is lifted while slews are read.
+# The routes that a round lays again change some slews by a few percent,
+# and each round left a few pins just over the limit (47, 11, then 2 pins
+# up to 327 ps). The rounds aim at 95% of the 320 ps limit instead.
+set_max_transition 304 [current_design]
+
+proc lift_scan_case {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+proc hold_scan_case {} {
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
 proc slew_violators {} {
+  lift_scan_case
   with_output_to_variable text {report_check_types -max_slew -violators}
+  hold_scan_case
   set pins {}
   foreach line [split $text \n] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
@@ -134,7 +151,9 @@ if {[llength $left]} {
   set held [get_nets -hierarchical *]
   set_dont_touch $held
   unset_dont_touch [dict values $nets]
+  lift_scan_case
   repair_design -slew_margin 10
+  hold_scan_case
   unset_dont_touch $held
   set left [slew_violators]
   puts "eco: after buffering [dict size $nets] nets, [llength $left] pins over the slew limit left"
