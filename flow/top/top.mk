@@ -11,7 +11,7 @@ TOP_KIT := flow/top/kit.tcl flow/top/abstract.tcl flow/top/constrained.tcl flow/
 TOP_SDC := constraints/srt_func.sdc
 VIEW_CORNERS := SS TT FF
 
-.PHONY: slice-views top-floorplan top-taps top-pdn top-scan top-global-place top-place top-picture top-ir early-top-place \
+.PHONY: slice-views top-floorplan top-taps top-pdn top-scan top-global-place top-place top-picture top-routed-picture top-ir early-top-place \
         top-htree top-cts top-route top-eco top-finish
 
 # Slice views: the abstract, and one timing model a corner, each corner in
@@ -98,6 +98,13 @@ top-picture: $(TOP)/6_place.png
 $(TOP)/6_place.png: $(TOP)/6_place.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 	  || (tail -20 $(TOP_LOGS)/picture.log; exit 1)
+
+# Pictures of the routed top
+top-routed-picture: $(TOP)/final.png
+
+$(TOP)/final.png: $(TOP)/final.def flow/top/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/top/picture_routed.tcl > $(TOP_LOGS)/picture_routed.log 2>&1 \
+	  || (tail -20 $(TOP_LOGS)/picture_routed.log; exit 1)
 
 # Static drop of the placed top at the typical corner, fed at the bump points
 top-ir: $(TOP)/reports/ir_summary.txt
