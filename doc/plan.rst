@@ -565,7 +565,10 @@ Power
 
 Each slice carries its power on M1 and M2 rails and M5 stripes. The top puts M8 and M9 stripes over
 the whole die, fed from bumps, with via stacks from M8 to the slices' M5 stripes and to the
-strip's own rails. M6 and M7 carry power only in those via stacks.
+strip's own rails. M6 and M7 carry power only in those via stacks. The M8 stripes are 0.6 um wide
+at a 3.24 um pitch and the M9 stripes 1.6 um at 5.4 um: a 0.6 um stripe keeps the stacks' M6 pads
+under M6's greatest width of 640 nm, and the pitches are the least that the kit's 1 um space
+between long M8 or M9 edges allows. Bumps are 16 um pads on a 25 um grid, VDD and VSS alternating.
 
 The static IR drop limit of 3% per rail is divided between the levels because their drops add:
 1.0% inside a slice (from its M5 pins to the cells) and 2.0% at the top (from the bumps to the

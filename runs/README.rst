@@ -17,6 +17,9 @@ slice route            aec5209   GDS             +48.0 (s)  0       +10.5  0    
 slice route, M3 pins   3620c73   GDS, sign-off   +46.6 (s)  0       +8.5   0         0    28,744, 65.6%
 top placement          449ff63   detailed place  +30.5      0       -9.4   0.8% die  n/a  42,801
 top route              26aec95   merged GDS      +16.0 (s)  0       -2.2   0         0    53,501
+top grid estimates     505cf7e   power grid      n/a        n/a     n/a    n/a       n/a  n/a
+top route, ECO         408c6f5   merged GDS      +19.5 (s)  0       +3.2   0         0    50,578
+top route, ECO 2       45bd3a7   merged GDS      +19.5 (s)  0       +3.2   0         0    50,596
 bench workload         ae92316   RTL simulation  n/a        n/a     n/a    n/a       n/a  n/a
 =====================  ========  ==============  =========  ======  =====  ========  ===  ==============
 
@@ -29,4 +32,6 @@ the range builder's credit fix, the first placements of both levels and the firs
 come from the sign-off command; hold is at FF. ``slice_routed.png`` is the routed slice.
 ``signoff.csv`` is written by the sign-off command's ``--record`` option and holds the figures
 that its record check compares later runs with. The ``top_*.rst`` records cover the top's clock
-tree, routing, ring input path and static drop.
+tree, routing, ring input path and static drop; ``top_grid.rst`` the power grid's DRC and drop
+estimates, and ``top_route3.rst`` the route on the slice's own abstract and the ECO stages.
+``top_routed.png`` and ``top_routed_power.png`` are the routed top of 45bd3a7.
