@@ -2,7 +2,7 @@ Top sign-off on the slice's own abstract and the new power grid
 ===============================================================
 
 Both runs were whole runs of ``signoff run signoff/srt.toml -j 8`` in the project's own tree, on
-a machine rebuilt from the committed files, with the slice's whole run of the same session
+a machine rebuilt from the committed files, with the slice's whole run on the same build
 (SIGNOFF PASS, setup +46.6 ps, hold +8.5 ps) beside them.
 
 First run, build of 408c6f5

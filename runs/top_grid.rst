@@ -32,7 +32,7 @@ since the router joins a block's pins to the nearest metal inside the block.
 Runs
 ----
 
-Each row rebuilt the grid on the placed top (this session's build of 85b5f32 with the grid
+Each row rebuilt the grid on the placed top (the build of 85b5f32 with the grid
 settings changed) and ran the estimate. The kit asks 1 um of space between long M8 or M9 edges
 (M8.S.8, M9.S.8), so a pair of straps of width W needs a pitch of at least 2W + 2 um; rows marked
 "breaks" would fail it or M6.W.2.
