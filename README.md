@@ -46,8 +46,8 @@ tool's own timing. Figures that rest on the fakeram and fakeregfile models are e
 | Skew at flops, both levels | 100 ps | 123.7 ps at SS (open), 86.4 ps at FF, with 5% OCV in full; 64.7 and 48.3 ps between midway arrivals | 45bd3a7, own check; top ECO (router) |
 | Hold buffers | at most 10% of cell area | top 9.49%, slice 2.18%, flat 3.73% | 45bd3a7, own check |
 | Static IR drop, slice + top | 3% per rail | 2.63% on VDD, 2.83% on VSS (slice 0.44% and 0.51%; top 2.19% and 2.32% against its 2.0% share, open) | 85b5f32 slice and 45bd3a7 top sign-off, own IR split check |
-| Mutants caught | 26 of 30, 14 of 20 | slice 28 and 18, top 29 and 20 | 408c6f5, top whole sign-off; 09d2507, landing checks (runs/mutants.rst) |
-| Coverage, lines and branches | 90% | slice 100%, top 99.7% and 99.5% | 408c6f5, top whole sign-off; 09d2507, landing checks |
+| Mutants caught | 26 of 30, 14 of 20 | slice 28 and 18, top 29 and 20 | 45bd3a7, top whole sign-off; 09d2507, landing checks (runs/mutants.rst) |
+| Coverage, lines and branches | 90% | slice 100%, top 99.7% and 99.5% | 45bd3a7, top whole sign-off; 09d2507, landing checks |
 
 The design is 6% over the planned cell count with `N_ENTRIES` at 192, the smallest the
 specification accepts. The top's notice FIFOs, burst table and relay registers make it larger than
