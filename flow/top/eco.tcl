@@ -99,6 +99,68 @@ remove_fillers
 set before [cell_places]
 global_route -start_incremental
 
+# Balance on the extracted routes. The tree stage balances the top's
+# registers against the slices' on placement estimates, and the routed
+# trunk came out slower to the slices than to the top's tap (the slices' by
+# 23 ps on average at SS, and 29 ps in flat timing, on the layout of
+# 45bd3a7). Trim buffers go in ahead of the top's tap, each of the size whose
+# delay comes nearest what is left of the gap, while that brings the means
+# closer. The constraints are read again, since the port budgets count from
+# the mean clock arrival, but not the parasitics: read again, they put the
+# tap's input back on the feed net and hid the trim (23.2 ps of gap again).
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+if {$eco_hold} {
+  set gap [clock_gap]
+  set tap [$block findInst clock_top_tap]
+  set feed [get_nets -of_objects [get_pins clock_top_tap/A]]
+  unset_dont_touch [get_cells clock_top_tap]
+  unset_dont_touch $feed
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  lassign [$tap getLocation] tap_x tap_y
+  set trim_place [list [expr {$tap_x / $dbu - 1.0}] [expr {$tap_y / $dbu}]]
+  set trims 0
+  while {$gap > 0} {
+    set best ""
+    set best_left $gap
+    foreach cell $clock_trim_cells {
+      set trim [insert_buffer -buffer_cell $cell -load_pins clock_top_tap/A -location $trim_place \
+        -buffer_name clock_top_trim_try -net_name clock_top_trim_try]
+      set left [clock_gap]
+      if {abs($left) < abs($best_left)} {
+        set best $cell
+        set best_left $left
+      }
+      remove_buffer [$block findInst [get_full_name $trim]]
+    }
+    if {$best eq ""} {
+      break
+    }
+    insert_buffer -buffer_cell $best -load_pins clock_top_tap/A -location $trim_place \
+      -buffer_name clock_top_trim -net_name clock_top_trim
+    incr trims
+    puts "eco: trim buffer $trims, $best, ahead of the top's tap"
+    set gap [clock_gap]
+  }
+  puts "eco: $trims trim buffers ahead of the top's tap"
+  set trunk_cells [get_cells clock_*]
+  set_dont_touch $trunk_cells
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $trunk_cells -filter "direction == output"]]
+  if {$trims} {
+    read_constraints constraints/srt_func.sdc
+    clock_gap
+  }
+}
+
 # Slews. The routed top has a few pins over the 320 ps limit behind long
 # wires. A general design repair here, with its margin of slew, added 7,227
 # buffers and touched 21,492 nets, and the detailed route that followed did

@@ -216,13 +216,6 @@ estimate_parasitics -placement
 # the faster, delay buffers go in front of the top's tap. Either way one
 # buffer's delay is measured first, and buffers are added until the means
 # are within half a buffer.
-proc clock_gap {} {
-  set figures [clock_figures slow]
-  set gap [expr {[dict get $figures slice_mean] - [dict get $figures top_mean]}]
-  puts [format "slow: slice registers %.1f ps, top registers %.1f ps, gap %.1f ps" \
-    [dict get $figures slice_mean] [dict get $figures top_mean] $gap]
-  return $gap
-}
 proc delay_ahead {pin_name name gap location} {
   global block clock_delay_cell
   set pin [get_pins $pin_name]

@@ -94,6 +94,16 @@ proc clock_figures {corner} {
   return $figures
 }
 
+# How much later the slices' registers see the slow clock than the top's,
+# on average
+proc clock_gap {} {
+  set figures [clock_figures slow]
+  set gap [expr {[dict get $figures slice_mean] - [dict get $figures top_mean]}]
+  puts [format "slow: slice registers %.1f ps, top registers %.1f ps, gap %.1f ps" \
+    [dict get $figures slice_mean] [dict get $figures top_mean] $gap]
+  return $gap
+}
+
 # Reports and a summary of key figures, as build/srt/reports/STAGE_*. Extra
 # figures of the stage come in as a dict.
 proc stage_reports {stage {extra {}}} {

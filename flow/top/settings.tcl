@@ -48,6 +48,9 @@ set bump_points 5
 set clock_trunk_cell BUFx16f_ASAP7_75t_L
 set clock_tap_cell BUFx12f_ASAP7_75t_L
 set clock_delay_cell BUFx4_ASAP7_75t_L
+# Trim buffers ahead of the top's tap, tried on the extracted routes for the
+# delay nearest the gap between the levels
+set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_segment_max 120.0
 set clock_root_offset 3.0
 set clock_trunk_layers M6-M7
