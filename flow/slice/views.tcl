@@ -74,6 +74,43 @@ if {[info exists ::env(VIEW_SPEF)]} {
 }
 write_timing_model -library_name srt_slice_$corner -cell_name srt_slice $views/srt_slice_$corner.lib
 
+# Mean latency of the registers from the clock pin, each taken midway
+# between its early and late arrival. The timing model gives only the
+# earliest and the latest, with derates and slews at both ends, and their
+# midpoint came out 9 ps short of the registers' mean in flat timing, so the
+# top balances its tree against this figure. Only a routed slice has a tree
+# to measure.
+if {[info exists ::env(VIEW_SPEF)]} {
+  proc midway {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+  }
+  set first [get_ports clk]
+  set total 0.0
+  set registers 0
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set total [expr {$total + [midway $pin]}]
+    incr registers
+  }
+  if {!$registers} {
+    error "no register clock pins on clk"
+  }
+  set latency [expr {$total / $registers - [midway $first]}]
+  set channel [open $views/srt_slice_${corner}_clock.txt w]
+  puts $channel [format "mean_register_latency_ps %.2f" $latency]
+  puts $channel "registers $registers"
+  close $channel
+  puts [format "views: %d registers, mean latency from the clock pin %.1f ps" $registers $latency]
+}
+
 # Spot check of the corner: clock to the slowest output
 report_checks -path_delay max -to [all_outputs] -format end -group_path_count 5 > $views/srt_slice_$corner.rpt
 report_checks -path_delay min -to [all_outputs] -format end -group_path_count 5 >> $views/srt_slice_$corner.rpt

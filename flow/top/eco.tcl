@@ -1,13 +1,14 @@
 # Top ECO on the routed layout. The last slews and hold misses are repaired
 # against the extracted routes at both corners, and only the nets that the
 # repair touched are routed again. The first round (this file) reads the
-# routed top and repairs slews and hold; the second (eco2.tcl) repairs the
-# slews that the first round's routes left, and writes the final views.
+# routed top, balances the clock tree and repairs slews and hold; the second
+# (eco2.tcl) repairs the slews and hold that the first round's routes left,
+# and writes the final views.
 if {![info exists eco_in]} {
   set eco_in build/srt/10_route
   set eco_out build/srt/11_eco
   set eco_stage eco
-  set eco_hold 1
+  set eco_balance 1
 }
 
 source flow/top/corners.tcl
@@ -119,7 +120,7 @@ proc remove_buffer {inst} {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
-if {$eco_hold} {
+if {$eco_balance} {
   set gap [clock_gap]
   set tap [$block findInst clock_top_tap]
   set feed [get_nets -of_objects [get_pins clock_top_tap/A]]
@@ -159,6 +160,86 @@ if {$eco_hold} {
     read_constraints constraints/srt_func.sdc
     clock_gap
   }
+}
+
+# Early leaves. A few of the top's tree leaves see the clock well before the
+# rest (159 registers more than 12 ps early at SS in flat timing on the
+# layout of 9ff82bd), and with OCV they set the skew at flops across both
+# levels. Each leaf buffer whose registers are on average more than
+# clock_leaf_window ahead of the top's mean gets one trim buffer at its
+# input, of the size that brings them nearest the mean, unless a path
+# launched from its registers has too little setup slack to give.
+proc slow_mid_arrival {pin} {
+  lassign [clock_arrival $pin slow] early late
+  return [expr {($early + $late) / 2.0}]
+}
+proc leaf_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [slow_mid_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+if {$eco_balance} {
+  set leaves [dict create]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set total [expr {$total + [slow_mid_arrival $pin]}]
+    incr count
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1 && [get_property [get_cells -of_objects $driver] ref_name] ne "" \
+          && [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]] \
+          && ![string match clock_* [get_full_name [get_cells -of_objects $driver]]]} {
+      dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
+    }
+  }
+  set top_mean [expr {$total / $count}]
+  set trimmed 0
+  dict for {leaf pins} $leaves {
+    set early_mean [leaf_mean $pins]
+    if {$early_mean > $top_mean - $clock_leaf_window} {
+      continue
+    }
+    set launch_slack Inf
+    foreach pin $pins {
+      foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"] {
+        set launch_slack [expr {min($launch_slack, [get_property $output slack_max])}]
+      }
+    }
+    set best ""
+    set best_off [expr {$top_mean - $early_mean}]
+    set leaf_inst [$block findInst $leaf]
+    lassign [$leaf_inst getLocation] leaf_x leaf_y
+    set leaf_place [list [expr {$leaf_x / $dbu - 1.0}] [expr {$leaf_y / $dbu}]]
+    foreach cell $clock_trim_cells {
+      set trim [insert_buffer -buffer_cell $cell -load_pins $leaf/A -location $leaf_place \
+        -buffer_name clock_leaf_trim_try -net_name clock_leaf_trim_try]
+      set trial_mean [leaf_mean $pins]
+      remove_buffer [$block findInst [get_full_name $trim]]
+      if {$trial_mean - $early_mean > $launch_slack - $clock_leaf_setup_margin} {
+        continue
+      }
+      if {abs($top_mean - $trial_mean) < abs($best_off)} {
+        set best $cell
+        set best_off [expr {$top_mean - $trial_mean}]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: leaf %s at %.1f ps left as it is (launch slack %.1f ps)" $leaf $early_mean $launch_slack]
+      continue
+    }
+    insert_buffer -buffer_cell $best -load_pins $leaf/A -location $leaf_place \
+      -buffer_name clock_leaf_trim -net_name clock_leaf_trim
+    incr trimmed
+    puts [format "eco: leaf %s, %d registers, from %.1f to %.1f ps with %s (top mean %.1f ps)" \
+      $leaf [llength $pins] $early_mean [leaf_mean $pins] $best $top_mean]
+  }
+  puts "eco: $trimmed early leaves trimmed"
 }
 
 # Slews. The routed top has a few pins over the 320 ps limit behind long
@@ -222,13 +303,13 @@ if {[llength $left]} {
 }
 
 # Hold, to a margin of 2 ps at FF: sign-off read -2.2 ps where the router
-# read -1.5 ps on an earlier layout
-if {$eco_hold} {
-  set eco_hold_margin 2
-  unset_path_exceptions -from [get_ports {scan_in[*]}]
-  repair_timing -hold -hold_margin $eco_hold_margin
-  set_false_path -from [get_ports {scan_in[*]}]
-}
+# read -1.5 ps on an earlier layout. It runs in the second round too, since
+# a driver made stronger for its slew can be a hold buffer (one went to
+# BUFx24 there and left -16.6 ps at FF, on a trial layout after b7fd1ec).
+set eco_hold_margin 2
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+repair_timing -hold -hold_margin $eco_hold_margin
+set_false_path -from [get_ports {scan_in[*]}]
 detailed_placement
 check_placement
 

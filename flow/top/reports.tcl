@@ -40,6 +40,19 @@ proc slice_clock_insertion {corner slew} {
 }
 
 # Early and late rising clock arrival at a pin of one corner
+# The slice's mean register latency from its clock pin, as its views
+# session measured it
+proc slice_register_latency {corner} {
+  set file $::slice_views/srt_slice_[dict get {slow SS fast FF} $corner]_clock.txt
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {mean_register_latency_ps\s+([0-9.]+)} $text -> latency]} {
+    error "$file gives no mean register latency"
+  }
+  return $latency
+}
+
 proc clock_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -50,9 +63,10 @@ proc clock_arrival {pin corner} {
 
 # Clock figures of one corner, each register taken midway between its early
 # and late arrival: the slice taps, the top's registers, and the slices'
-# registers as the tap arrival plus the tree inside the slice. The views
-# give the earliest register with the early derate and the latest with the
-# late one, so these are taken back to midway values.
+# registers as the tap arrival plus the tree inside the slice. The timing
+# models give the earliest register with the early derate and the latest
+# with the late one, so these are taken back to midway values; the slices'
+# mean comes from the mean latency that the views session wrote.
 proc clock_figures {corner} {
   set derate 0.05
   set figures {}
@@ -79,7 +93,8 @@ proc clock_figures {corner} {
   }
 
   set all [concat $top_registers $slice_registers]
-  set slice_mean [expr {[tcl::mathop::+ {*}$slice_registers] / [llength $slice_registers]}]
+  set latency [slice_register_latency $corner]
+  set slice_mean [expr {[tcl::mathop::+ {*}$taps] / [llength $taps] + $latency}]
   dict set figures tap_spread [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
   dict set figures tap_mean [expr {[tcl::mathop::+ {*}$taps] / [llength $taps]}]
   dict set figures top_registers [llength $top_registers]

@@ -51,6 +51,10 @@ set clock_delay_cell BUFx4_ASAP7_75t_L
 # Trim buffers ahead of the top's tap, tried on the extracted routes for the
 # delay nearest the gap between the levels
 set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# Leaves of the top's tree further than this ahead of its mean get a trim
+# buffer, if the paths they launch keep this much setup slack
+set clock_leaf_window 10.0
+set clock_leaf_setup_margin 10.0
 set clock_segment_max 120.0
 set clock_root_offset 3.0
 set clock_trunk_layers M6-M7
