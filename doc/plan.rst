@@ -546,6 +546,17 @@ the row A and row B slices at the strip edges, about 20 um either side. Every sl
 the same 197 um from the first split. The top's tap leaves the first split through a matched
 buffer chain and feeds a conventional tree in the strip.
 
+The tree stage balances the top's tree against the slices' on placement estimates, but the
+routed trunk comes out slower to the slices than to the top's tap (by 23 ps at SS on the
+layout of 45bd3a7). So the first ECO round on the routed top balances again on the extracted
+routes: a trim buffer goes in ahead of the top's tap, of the size that brings the means of the
+two levels nearest, and the slices' mean is their tap arrival plus the mean register latency
+that the routed slice's views session measures. The same round gives a trim buffer to each leaf
+of the top's tree whose registers come more than 10 ps before the top's mean, when the paths
+they launch have the setup slack to spare. The skew at flops is counted from flat timing as
+the latest late arrival less the earliest early one, with 5% OCV on both, so the spread of
+midway arrivals must stay under about 30 ps.
+
 =========================================  =========  =========================================
 Target                                     Limit      Plan
 =========================================  =========  =========================================
@@ -563,7 +574,8 @@ Skew at flops                              100 ps     20 ps between taps, up to 
 Power
 =====
 
-Each slice carries its power on M1 and M2 rails and M5 stripes. The top puts M8 and M9 stripes over
+Each slice carries its power on M1 and M2 rails and M5 stripes, 0.216 um wide in VDD and VSS pairs
+at a 4.32 um pitch. The top puts M8 and M9 stripes over
 the whole die, fed from bumps, with via stacks from M8 to the slices' M5 stripes and to the
 strip's own rails. M6 and M7 carry power only in those via stacks. The M8 stripes are 0.6 um wide
 at a 3.24 um pitch and the M9 stripes 1.6 um at 5.4 um: a 0.6 um stripe keeps the stacks' M6 pads
@@ -575,6 +587,14 @@ The static IR drop limit of 3% per rail is divided between the levels because th
 slice pins and the strip's cells). The top gets the larger share because its grid carries the
 whole die's current from the bumps, while a slice's grid carries only its own over short M5 and M2
 runs. Each SRAM macro counts as 2.5 mW, 15 mW in a slice.
+
+The top's drop analysis sees a slice only through its pins: it draws the slice's whole current
+at the middle of each M5 pin stripe, so that a stripe's 3 mA runs through the stripe and the
+nearest via stack to the M8 grid. That path, not the M8 and M9 grid, set the top's drop. With
+0.12 um stripes it read 2.19% on VDD. At 0.216 um, the next width in M5's width table, the
+stripe's resistance falls by almost half and each stack gets three columns of cuts instead of
+one, and the top's drop fell to 0.44% on VDD and 0.76% on VSS (runs/top_ir_clock.rst). The
+wider stripes cost the slice about 4.5% of its M5 tracks.
 
 
 Scan

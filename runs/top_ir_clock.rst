@@ -1,0 +1,89 @@
+Top static drop and clock skew across both levels
+=================================================
+
+The top's sign-off run at 45bd3a7 left one check open (the top's static drop) and two of the
+project's own targets missed (flat timing and skew at flops across both levels). This record
+covers the trial builds that found the causes, made in a scratch checkout with the changes of
+b7fd1ec and a4f1c80 and every stage rebuilt from the slice's floorplan on, and their figures.
+
+Static drop
+-----------
+
+Report lines (top whole sign-off at 45bd3a7, ``ir/VDD.voltage.csv``)::
+
+    u_slice0,VDD,M1,399.2060,246.1760,0.684904
+    u_slice0_14992,VDD,M1,413.7210,151.4700,0.699304
+    Percentage drop  : 2.19 %
+
+The worst node of each rail is a slice's own node, 15 mV down, while the top's cells next to
+the slice are within 0.7 mV of the supply. The drop analysis gives a hardened block one node,
+tied by 1 mOhm links to a terminal at the middle of each of its pin shapes. The slice's supply
+pins are 24 M5 stripes a rail, 0.12 um wide and 113.4 um long, so each stripe's 3 mA enters at
+its middle and runs through the stripe (3.9 Ohm/um) to the nearest same-net M8 crossing, 0.81 um
+away, and up an 8-cut via stack (V5 1.5 Ohm, V6 and V7 1.0 Ohm each). That local path, not the
+M8 and M9 grid, set the figure, which is why no grid that the M8 and M9 spacing rules allow came
+under 2.0% (``top_grid.rst``).
+
+Fix (b7fd1ec): the slice's M5 stripes are 0.216 um wide, the next width in M5's width table.
+The stripe's resistance falls by almost half, and the top's stacks on it get 8 by 3 cuts
+instead of 8 by 1. The slice still routes clean (0 router violations), with setup +24.2 ps and
+hold +7.8 ps in its own router timing (was +21.1 and +9.2).
+
+=============================================  ===============  ===============
+Drop, VDD / VSS                                0.12 um stripes  0.216 um stripes
+=============================================  ===============  ===============
+Slice, sign-off drop check                     0.51% / 0.44%    0.34% / 0.36%
+Top, placed-top estimate (``make top-ir``)     2.17% / 2.31%    1.27% / 1.35%
+Top, sign-off drop check                       2.19% / 2.32%    0.44% / 0.76%
+=============================================  ===============  ===============
+
+The sign-off figures of the right-hand column are from ``--only ir`` runs on the trial build.
+
+Clock balance and skew
+----------------------
+
+Report lines (own checks on the build of 45bd3a7)::
+
+    FAIL flat setup func slow: worst slack -5.3 ps, total -5.8 ps
+    FAIL clock skew slow: 123.7 ps from the earliest to the latest of 60380 flops, with 5% OCV
+
+In flat timing the top's registers came at 422.9 to 462.7 ps (mean 443.5) and the slices' at
+460.1 to 482.6 ps (mean 472.6), midway between early and late arrival at SS. Three causes:
+
+* The tree stage balances the levels on placement estimates, and the routed trunk came out
+  slower to the slices than to the top's tap. The stage had put one delay buffer ahead of the
+  split and left the slices 8.7 ps earlier than the top, and after routing they were 22.7 ps
+  later by the router's figures.
+* Those figures took the slices' mean as the midpoint of the timing model's earliest and
+  latest register, which carry derates and slews at both ends and came out 9 ps short of the
+  registers' mean in flat timing.
+* The top's own tree spreads over about 40 ps, and its earliest leaves set the earliest early
+  arrival. With 5% OCV the late and early arrivals lie about 30 to 36 ps either side of
+  midway, so the midway spread must stay under about 30 ps. A tighter skew bound for the tree
+  builder did not help: 10 ps gave 30.5 ps of skew at the tree stage, against 25.3 ps at 25.
+
+Fix (9ff82bd, a4f1c80): the first ECO round, on the extracted routes, puts a trim buffer ahead
+of the top's tap (BUFx2, 22 ps, in the trial) and a trim buffer at the input of each of the
+top's leaves whose registers come more than 10 ps before the top's mean (73 leaves, about
+17 ps each), where the paths they launch keep 10 ps of setup slack. The slices' mean now comes
+from the mean register latency that the routed slice's views session measures (190.7 ps at
+SS). The trial of 9ff82bd alone also showed that the second round's slew repair could make a
+hold buffer a BUFx24, which left -16.6 ps of hold at FF, so hold repair now runs in both
+rounds.
+
+=============================================  ============  =============
+Own checks, SS unless marked                   45bd3a7       trial, a4f1c80
+=============================================  ============  =============
+Flat setup                                     -5.3 ps       +1.3 ps
+Flat hold, FF                                  +4.8 ps       +8.0 ps
+Skew at flops, both levels                     123.7 ps      95.8 ps
+Skew at flops, both levels, FF                 86.4 ps       73.6 ps
+Insertion, root to flop                        518.3 ps      499.1 ps
+Tap arrival spread                             8.1 ps        6.1 ps
+Hold buffers, top's cell area                  9.49%         9.57%
+=============================================  ============  =============
+
+Not checked on the trial build: DRC and LVS of the wider stripes and the 8 by 3 via stacks,
+which the whole sign-off run of the release checkout covers (see the run table). The flat
+setup margin is thin, on the AXI read data inputs (``axi_rdata[172]`` into
+``u_range.beat_data_q[172]``, +1.3 ps), and the skew margin is 4.2 ps.
