@@ -242,6 +242,48 @@ if {$eco_balance} {
   puts "eco: $trimmed early leaves trimmed"
 }
 
+# Port buffers. Every port meets a buffer first, as buffer_ports left it
+# (or a hold buffer that hold repair made of it, or the tie cell of a
+# constant output), but setup repair can take one out again
+# (disp0_req_valid, build of 9d4aa48). Such a port gets a new buffer beside
+# its pin.
+proc is_buffer {iterm} {
+  return [regexp {^(BUF|HB|TIE)} [[[$iterm getInst] getMaster] getName]]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set logic [lmap iterm $iterms {expr {[is_buffer $iterm] ? [continue] : $iterm}}]
+  if {![llength $logic]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_buffer_[$bterm getName]]
+  set inner [odb::dbNet_create $block port_net_[$bterm getName]]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+  puts "eco: port buffer for [$bterm getName]"
+}
+puts "eco: $port_buffers ports given a buffer"
+
 # Slews. The routed top has a few pins over the 320 ps limit behind long
 # wires. A general design repair here, with its margin of slew, added 7,227
 # buffers and touched 21,492 nets, and the detailed route that followed did
@@ -306,9 +348,14 @@ if {[llength $left]} {
 # read -1.5 ps on an earlier layout. It runs in the second round too, since
 # a driver made stronger for its slew can be a hold buffer (one went to
 # BUFx24 there and left -16.6 ps at FF, on a trial layout after b7fd1ec).
+# Hold buffers keep 15 ps of setup slack in hand: on input port paths the
+# port budgets here, with both corners in one session, count from another
+# register than at sign-off, one corner at a time, and the second round's
+# hold buffers on axi_rdata[172] left +6.4 ps here and -6.2 ps at sign-off.
 set eco_hold_margin 2
+set eco_hold_setup_margin 15
 unset_path_exceptions -from [get_ports {scan_in[*]}]
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
 set_false_path -from [get_ports {scan_in[*]}]
 detailed_placement
 check_placement
