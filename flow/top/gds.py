@@ -50,7 +50,21 @@ for vt in flavours:
 if slice_gds != "none":
     if not os.path.exists(slice_gds):
         stop(f"no slice layout at {slice_gds}")
-    layout.read(slice_gds)
+    # The slice's generated vias can share a name with the top's and differ
+    # in shape (VIA45_1_2_58_58 has a 144 nm M5 pad on the slice's stripes
+    # and 120 nm on the top's), and a read merges cells of one name. So the
+    # slice's vias are renamed before its layout joins the top's.
+    part = pya.Layout()
+    part.read(slice_gds)
+    if part.cell(slice_cell) is None:
+        stop(f"{slice_gds} holds no cell {slice_cell}")
+    for cell in part.each_cell():
+        if cell.name.upper().startswith("VIA"):
+            cell.name = f"{slice_cell}_{cell.name}"
+    renamed = gds_file + ".slice.gds"
+    part.write(renamed)
+    layout.read(renamed)
+    os.remove(renamed)
 
 # Only the design's own tree goes out
 merged = pya.Layout()
