@@ -593,7 +593,7 @@ at the middle of each M5 pin stripe, so that a stripe's 3 mA runs through the st
 nearest via stack to the M8 grid. That path, not the M8 and M9 grid, set the top's drop. With
 0.12 um stripes it read 2.19% on VDD. At 0.216 um, the next width in M5's width table, the
 stripe's resistance falls by almost half and each stack gets three columns of cuts instead of
-one, and the top's drop fell to 0.44% on VDD and 0.76% on VSS (runs/top_ir_clock.rst). The
+one, and the top's drop fell to 1.27% on VDD and 1.33% on VSS (runs/top_ir_clock.rst). The
 wider stripes cost the slice about 4.5% of its M5 tracks.
 
 

@@ -34,10 +34,13 @@ Drop, VDD / VSS                                0.12 um stripes  0.216 um stripes
 =============================================  ===============  ===============
 Slice, sign-off drop check                     0.51% / 0.44%    0.34% / 0.36%
 Top, placed-top estimate (``make top-ir``)     2.17% / 2.31%    1.27% / 1.35%
-Top, sign-off drop check                       2.19% / 2.32%    0.44% / 0.76%
+Top, sign-off drop check                       2.19% / 2.32%    1.27% / 1.33%
 =============================================  ===============  ===============
 
-The sign-off figures of the right-hand column are from ``--only ir`` runs on the trial build.
+The right-hand sign-off figures are from the whole runs of 8145f4d below. An earlier
+``--only ir`` run of the trial build read 0.44% and 0.76% at the top, and the commit message of
+b7fd1ec quotes it, but that run had no slice sign-off report beside it, so each slice counted
+no power there. The whole runs count each slice at its own run's 50.29 mW.
 
 Clock balance and skew
 ----------------------
@@ -87,3 +90,34 @@ Not checked on the trial build: DRC and LVS of the wider stripes and the 8 by 3 
 which the whole sign-off run of the release checkout covers (see the run table). The flat
 setup margin is thin, on the AXI read data inputs (``axi_rdata[172]`` into
 ``u_range.beat_data_q[172]``, +1.3 ps), and the skew margin is 4.2 ps.
+
+Whole sign-off runs of clean checkouts
+--------------------------------------
+
+The first whole run, of a clean checkout of 9d4aa48 (``make signoff``), rebuilt every stage and
+gave SIGNOFF PASS for the slice (setup +44.5 ps at SS, hold +9.1 ps at FF, drop 0.36%), and
+SIGNOFF FAIL for the top, on four items. The top's drop check passed (1.27% and 1.33%), and the
+layout was byte for byte that of the trial build. The failures::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: disp0_req_valid
+    fail setup/func/SS: -0.006236 ns (at least 0), axi_rdata[172] to u_range.beat_data_q[172]$_DFF_P_/D
+    fail rule/M4.W.3: 2685 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+    fail rule/M5.AUX.3: 91496 of 'M5 may not bend'
+    fail setup_slack_ns: -0.006236, recorded as 0.019505   (record)
+
+* Setup repair behind the clock tree had taken out the port buffer of ``disp0_req_valid``. The
+  first ECO round now gives any port that meets logic first a new buffer beside its pin
+  (750e355; on this layout ``disp0_req_valid`` and ``scan_mode``).
+* The second ECO round's hold buffers on the AXI read data inputs left +6.4 ps in the router's
+  timing and -6.2 ps at sign-off. With both corners in one session the router's port budgets
+  count from another register than sign-off's, one corner at a time, so hold repair now keeps
+  15 ps of setup slack in hand (750e355).
+* The slice's and the top's generated vias share names, and with the slice's wider stripes
+  ``VIA45_1_2_58_58`` has a 144 nm M5 pad in the slice and 120 nm in the top. Reading the
+  slice's GDS into the top's layout merged the two cells, so every such via took both pads:
+  bends in the top's 0.12 um M5 stripes, and even-multiple M4 widths in the slice. The slice's
+  via cells now take the slice's name as a prefix (8145f4d).
+
+The second whole run is of a clean checkout of 750e355; 8145f4d, which changes only the GDS
+script, was pulled into that checkout and the GDS stage rebuilt before the top's sign-off
+began, so its build is that of a clean checkout of 8145f4d.
