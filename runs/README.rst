@@ -20,6 +20,10 @@ top route              26aec95   merged GDS      +16.0 (s)  0       -2.2   0    
 top grid estimates     505cf7e   power grid      n/a        n/a     n/a    n/a       n/a  n/a
 top route, ECO         408c6f5   merged GDS      +19.5 (s)  0       +3.2   0         0    50,578
 top route, ECO 2       45bd3a7   merged GDS      +19.5 (s)  0       +3.2   0         0    50,596
+slice, 0.216 stripes   b7fd1ec   GDS, sign-off   +44.5 (s)  0       +9.1   0         0    28,897, 65.7%
+top trial, balance     a4f1c80   merged GDS      +6.4       0       +8.0   0         n/a  50,702
+top, clean checkout    9d4aa48   sign-off FAIL   -6.2 (s)   -7.5    +6.7   0         2    50,702
+top, clean checkout    8145f4d   sign-off FAIL   +13.0 (s)  0       +6.7   0         1    50,704
 bench workload         ae92316   RTL simulation  n/a        n/a     n/a    n/a       n/a  n/a
 =====================  ========  ==============  =========  ======  =====  ========  ===  ==============
 
@@ -34,4 +38,7 @@ come from the sign-off command; hold is at FF. ``slice_routed.png`` is the route
 that its record check compares later runs with. The ``top_*.rst`` records cover the top's clock
 tree, routing, ring input path and static drop; ``top_grid.rst`` the power grid's DRC and drop
 estimates, and ``top_route3.rst`` the route on the slice's own abstract and the ECO stages.
-``top_routed.png`` and ``top_routed_power.png`` are the routed top of 45bd3a7.
+``top_ir_clock.rst`` covers the wider slice stripes for the top's drop, the clock balance and
+leaf trims on the routed top, and the two whole sign-off runs of clean checkouts; the DRC
+column of the two clean-checkout rows counts failed rules, not markers. ``top_routed.png``, ``top_routed_power.png`` and
+``slice_routed.png`` are the layouts of 8145f4d.

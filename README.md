@@ -9,15 +9,15 @@ the slices on a registered ring and answers two tile-dispatcher ports.
 
 ![Routed top: two rows of four slices with the strip between them](runs/top_routed.png)
 
-**The design is not signed off.** The slice gives SIGNOFF PASS (whole run repeated at 85b5f32 on a
-rebuilt machine, same figures). The top reaches a routed, merged GDS whose sign-off run at 45bd3a7
-ends with SIGNOFF OPEN: it passes routing, DRC, LVS, timing in both modes at every corner, slews,
-gate-level simulation and the levels check, and misses only the top's share of the static drop
-(2.19% on VDD and 2.32% on VSS against 2.0%; with the slice's own drop 2.63% and 2.83%, under the
-3% per rail). See Open. The project's own flat timing across both levels misses
-setup by 5.3 ps at SS on one input port path, and the skew at flops across both levels is 123.7 ps
-against 100 ps. The RTL is frozen at 0c0c2bc, with the outlines in
-the specification (doc/plan.rst, RTL freeze).
+**The design is not signed off.** `make signoff` was run on a clean checkout: it rebuilt both
+levels from the RTL to merged GDS and gave SIGNOFF PASS for the slice (build of 8145f4d,
+runs/top_ir_clock.rst). The top's whole sign-off run of the same build, started by hand with
+`--record` to renew runs/signoff.csv, passes 29 checks (timing in both modes at every corner,
+slews, routing, LVS, gate-level simulation, levels, and the static drop at 1.27% and 1.33%
+against its 2.0% share) and fails only DRC: 2,685 M4.W.3 markers on the slice's own M4 to M5
+grid vias, which the slice's sampled DRC did not reach (see Open). The project's own flat
+timing, clock, scan, reset, Vt, hold-buffer and IR split checks pass. The RTL is frozen at
+0c0c2bc, with the outlines in the specification (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
@@ -27,12 +27,12 @@ tool's own timing. Figures that rest on the fakeram and fakeregfile models are e
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Setup at SS, slice | 909 ps | +46.6 ps slack, sign-off | 85b5f32, slice whole sign-off |
-| Hold at FF, slice | 0 ps slack | +8.5 ps, sign-off | 85b5f32, slice whole sign-off |
-| Setup at SS, top | 909 ps | +19.5 ps slack, sign-off | 45bd3a7, top whole sign-off |
-| Hold at FF, top | 0 ps slack | +3.2 ps, sign-off | 45bd3a7, top whole sign-off |
-| Slew at SS, top | 320 ps | no pin over the limit, sign-off (electrical, 13 of 13) | 45bd3a7, top whole sign-off |
-| Flat timing, both levels | met at SS and FF | setup -5.3 ps at SS on the `cmd_valid` port path (open), hold +19.2 ps at SS and +4.8 ps at FF; shift mode met | 45bd3a7, own check |
+| Setup at SS, slice | 909 ps | +44.5 ps slack, sign-off | 8145f4d, slice whole sign-off (make signoff) |
+| Hold at FF, slice | 0 ps slack | +9.1 ps, sign-off | 8145f4d, slice whole sign-off (make signoff) |
+| Setup at SS, top | 909 ps | +13.0 ps slack, sign-off | 8145f4d, top whole sign-off |
+| Hold at FF, top | 0 ps slack | +6.7 ps, sign-off | 8145f4d, top whole sign-off |
+| Slew at SS, top | 320 ps | no pin over the limit, sign-off (electrical, 13 of 13) | 8145f4d, top whole sign-off |
+| Flat timing, both levels | met at SS and FF | setup +7.5 ps at SS and +187.9 ps at FF, hold +21.2 ps at SS and +8.0 ps at FF; shift mode met | 8145f4d, own check |
 | Handles compared per cycle | 8 | 8.000 | 159d3ac, bench workload |
 | Descriptors filled per cycle | 1 | 1.000 | 159d3ac, bench workload |
 | Descriptors returned per cycle | 2 | 2.000 | 159d3ac, bench workload |
@@ -40,14 +40,14 @@ tool's own timing. Figures that rest on the fakeram and fakeregfile models are e
 | Cells | about 206,000 | 217,555 synthesized (8 x 23,996 + 25,587) | 0c0c2bc, synthesis |
 | SRAMs | 48 | 48 | 0c0c2bc |
 | Slice utilization at start | 56% | 55.3%, outline at its least size (open) | 85b5f32, own check |
-| SLVT share | at most 35% | slice 3.7%, top 10.7%, flat 4.9% | 45bd3a7, own check |
-| H-tree tap arrival spread | 20 ps | 8.1 ps at SS, 6.4 ps at FF | 45bd3a7, own check |
-| Insertion delay, root to flop | 600 ps | 518.3 ps at SS, 340.7 ps at FF | 45bd3a7, own check |
-| Skew at flops, both levels | 100 ps | 123.7 ps at SS (open), 86.4 ps at FF, with 5% OCV in full; 64.7 and 48.3 ps between midway arrivals | 45bd3a7, own check; top ECO (router) |
-| Hold buffers | at most 10% of cell area | top 9.49%, slice 2.18%, flat 3.73% | 45bd3a7, own check |
-| Static IR drop, slice + top | 3% per rail | 2.63% on VDD, 2.83% on VSS (slice 0.44% and 0.51%; top 2.19% and 2.32% against its 2.0% share, open) | 85b5f32 slice and 45bd3a7 top sign-off, own IR split check |
-| Mutants caught | 26 of 30, 14 of 20 | slice 28 and 18, top 29 and 20 | 45bd3a7, top whole sign-off; 09d2507, landing checks (runs/mutants.rst) |
-| Coverage, lines and branches | 90% | slice 100%, top 99.7% and 99.5% | 45bd3a7, top whole sign-off; 09d2507, landing checks |
+| SLVT share | at most 35% | slice 3.4%, top 10.1%, flat 4.6% | 8145f4d, own check |
+| H-tree tap arrival spread | 20 ps | 6.1 ps at SS, 4.2 ps at FF | 8145f4d, own check |
+| Insertion delay, root to flop | 600 ps | 499.1 ps at SS, 331.8 ps at FF | 8145f4d, own check |
+| Skew at flops, both levels | 100 ps | 95.8 ps at SS, 73.6 ps at FF, with 5% OCV in full | 8145f4d, own check |
+| Hold buffers | at most 10% of cell area | top 9.57%, slice 2.29%, flat 3.82% | 8145f4d, own check |
+| Static IR drop, slice + top | 3% per rail | 1.61% on VDD, 1.70% on VSS (slice 0.34% and 0.36%, top 1.27% and 1.33%) | 8145f4d, slice and top whole sign-off, own IR split check |
+| Mutants caught | 26 of 30, 14 of 20 | slice 28 and 18, top 29 and 20 | 8145f4d, slice and top whole sign-off (runs/mutants.rst) |
+| Coverage, lines and branches | 90% | slice 100%, top 99.7% and 99.5% | 8145f4d, slice and top whole sign-off |
 
 The design is 6% over the planned cell count with `N_ENTRIES` at 192, the smallest the
 specification accepts. The top's notice FIFOs, burst table and relay registers make it larger than
@@ -55,24 +55,17 @@ planned (runs/n_entries.rst). No function was cut.
 
 ## Open
 
-* Top static drop of 2.19% on VDD and 2.32% on VSS against the top's 2.0% share, with each slice at its own 50.8 mW
-  (5.62% and 5.52% before this pass). The worst node of each rail is the single node by which the
-  drop analysis draws a whole slice's 72.6 mA; the top's own cells read at most 0.65% in the
-  placed-top estimate. The M8 straps are now 0.6 um wide at 3.24 um and the M9 straps 1.6 um at 5.4 um, at
-  the least pitches that the kit's 1 um space between long M8 and M9 edges allows; no grid that
-  the rules allow read under 2.0% in the placed-top estimate (runs/top_grid.rst).
-* Flat timing across both levels misses setup by 5.3 ps at SS on the path from the `cmd_valid`
-  port through two hold buffers into `u_cmd.ready_q`. The port budgets count from the mean clock
-  arrival, which in the flat netlist takes in the slices' own registers and comes later (500.9 ps)
-  than at the top's sign-off (454.4 ps), which passes.
-* Skew at flops across both levels is 123.7 ps at SS against 100 ps, counted as the latest late
-  minus the earliest early arrival with 5% OCV in full, as the specification's clocking budget
-  counts it (86.4 ps at FF). Between midway arrivals the spread is 64.7 ps: the top's registers
-  come at 423.0 to 462.8 ps and the slices' at 445.1 to 487.7 ps, so the slices' own spread of
-  42.6 ps is already over the 30 ps that the plan gives it, and OCV on about 500 ps of insertion
-  adds the rest. Tap spread (8.1 ps) and insertion (518.3 ps) meet their limits.
+* DRC at the top: 2,685 M4.W.3 markers ("M4 vertical width may not be an even integer multiple
+  of its minimum width") inside the slices, in the top's sign-off of 8145f4d. On the 0.216 um
+  stripes the grid generator took the kit's wide power via rule between M4 and M5, whose M4
+  pads are 96 nm tall. The slice's own sign-off sampled 36 of its 132 DRC windows and passed.
+  The slice grid now leaves that via rule out (see the commit after 8145f4d); its whole run
+  has not finished.
 * Slice utilization at start is 55.3%, not 56%: its outline is already at the least width and
   height that the macros and ring pins allow.
+* Thin margins on the final layout: flat setup +7.5 ps at SS on the AXI read data inputs into
+  `u_range.beat_data_q`, top hold +6.7 ps at FF, skew at flops 4.2 ps under its limit, and
+  the top's hold buffers at 9.57% of the cell area against 10%.
 
 ## Use
 
