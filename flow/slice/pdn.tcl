@@ -16,12 +16,15 @@ add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer $supply_layer -width $supply_width -spacing $supply_spacing \
   -pitch $supply_pitch -offset [expr {$supply_pitch / 2}]
+# The kit's wide power via rule between M4 and M5 takes over on 0.216 um
+# stripes and draws M4 pads 96 nm tall, which M4.W.3 forbids (2,685 markers
+# in the top's sign-off of 8145f4d), so the stacks keep the plain vias
 add_pdn_connect -grid slice -layers {M1 M2}
-add_pdn_connect -grid slice -layers [list M2 $supply_layer]
+add_pdn_connect -grid slice -layers [list M2 $supply_layer] -dont_use_vias {.*widePWR.*}
 
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeregfile_128x64} -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid macros -layers [list M4 $supply_layer]
+add_pdn_connect -grid macros -layers [list M4 $supply_layer] -dont_use_vias {.*widePWR.*}
 
 pdngen
 
