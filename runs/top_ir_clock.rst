@@ -121,3 +121,29 @@ layout was byte for byte that of the trial build. The failures::
 The second whole run is of a clean checkout of 750e355; 8145f4d, which changes only the GDS
 script, was pulled into that checkout and the GDS stage rebuilt before the top's sign-off
 began, so its build is that of a clean checkout of 8145f4d.
+
+Third build: the slice grid's vias
+----------------------------------
+
+The top's whole run of 8145f4d passed 29 checks and failed DRC on 2,685 M4.W.3 markers, all
+inside the slices::
+
+    fail rule/M4.W.3: 2685 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+
+On the 0.216 um stripes the grid generator took the kit's wide power via rule between M4 and
+M5 (``via4_5_216_96_2_1_250_58``, M4 pads 96 nm tall). The slice's own sign-off ran its deck on
+36 of its 132 windows and did not reach them. 2d6bdd6 leaves that via rule out, which gives plain
+VIA45 arrays with 24 nm M4 pads on the grid stage's DEF. A clean checkout of 2d6bdd6 was then
+built to GDS at both levels (no sign-off run): both routed with no router violation, the slice
+with setup +32.4 ps and hold +9.3 ps in its router timing, but the top's router timing missed
+setup by 28.6 ps at SS (TNS -126.2 ps, 15 endpoints), all AXI read data inputs::
+
+    -28.6 axi_rdata[86] u_range.beat_data_q[86]$_DFF_P_
+    -16.7 axi_rdata[193] u_range.beat_data_q[193]$_DFF_P_
+
+In that path hold repair had resized the port buffer to an HB1xp67 that drives 18 fF of wire
+(289 ps of slew, 136 ps of delay), behind a HB4xp67, and the port budget's reference register
+sees the clock 65 ps later than the capturing register. The build of 8145f4d passed these paths
+by 13.0 ps at sign-off, so they are the top's weakest and need their own repair (a port buffer
+that hold repair may not weaken, and the capturing registers' clock); not done.
+

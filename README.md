@@ -59,12 +59,17 @@ planned (runs/n_entries.rst). No function was cut.
   of its minimum width") inside the slices, in the top's sign-off of 8145f4d. On the 0.216 um
   stripes the grid generator took the kit's wide power via rule between M4 and M5, whose M4
   pads are 96 nm tall. The slice's own sign-off sampled 36 of its 132 DRC windows and passed.
-  The slice grid now leaves that via rule out (see the commit after 8145f4d); its whole run
-  has not finished.
+  The slice grid now leaves that via rule out (2d6bdd6). Its rebuild from a clean checkout
+  routed clean at both levels, but the top then missed setup by 28.6 ps at SS in the router's
+  own timing (15 endpoints, -126 ps in all), all on AXI read data inputs into
+  `u_range.beat_data_q`: hold repair had made the port buffer a weak hold cell that drives the
+  long wire to the register (289 ps of slew), and the port budget counts from a register whose
+  late arrival is 65 ps after the capturing register's. That build has not been signed off.
 * Slice utilization at start is 55.3%, not 56%: its outline is already at the least width and
   height that the macros and ring pins allow.
-* Thin margins on the final layout: flat setup +7.5 ps at SS on the AXI read data inputs into
-  `u_range.beat_data_q`, top hold +6.7 ps at FF, skew at flops 4.2 ps under its limit, and
+* Thin margins on the layout of 8145f4d: flat setup +7.5 ps at SS on the AXI read data inputs
+  into `u_range.beat_data_q` (the same paths that miss on the rebuild above), top hold +6.7 ps
+  at FF, skew at flops 4.2 ps under its limit, and
   the top's hold buffers at 9.57% of the cell area against 10%.
 
 ## Use
