@@ -147,3 +147,7 @@ sees the clock 65 ps later than the capturing register. The build of 8145f4d pas
 by 13.0 ps at sign-off, so they are the top's weakest and need their own repair (a port buffer
 that hold repair may not weaken, and the capturing registers' clock); not done.
 
+A trial on that checkout kept hold repair off the buffers that input ports meet first (dont_touch
+around both hold repairs, uncommitted). It ended at -21.7 ps on ``axi_rdata[85]`` (TNS
+-132.7 ps, hold +4.1 ps at FF, hold buffers 9.57%), with the top's registers 8.5 ps later than
+the slices' on average, so it was not kept.
