@@ -16,8 +16,13 @@ foreach corner {slow fast} {
 }
 
 # A buffer on every port, and a buffer tree for the scan enable and test
-# mode, which case analysis would leave driving all their loads
-buffer_ports
+# mode, which case analysis would leave driving all their loads. The port
+# buffer is named: left to choose, the command takes the smallest buffer,
+# which with the hold buffers freed is HB1xp67, and on the layout of 2d6bdd6
+# such a buffer drove 18 fF of wire from the AXI read data pins to their
+# registers at a slew of 289 ps (setup -28.6 ps at SS, 80 ps of setup time
+# at the register). BUFx4 is the driver that the constraints assume outside.
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 repair_design -case_ports
 detailed_placement
 
