@@ -24,6 +24,7 @@ foreach corner {slow fast} {
 }
 
 set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set reports build/srt/reports
 file mkdir $reports
 
@@ -95,6 +96,69 @@ proc stronger_cell {cell} {
   return $best
 }
 
+# Tap balance. The H-tree's branches are balanced on placement estimates,
+# and the routed trunk can reach one branch's taps later than the other's:
+# on the layout of the port buffer change after 2d6bdd6 the west taps saw
+# the clock 22 ps after the east ones at SS, on a jogged route of the split
+# net, against the specification's 20 ps. Branch and tap buffers change
+# threshold flavour (L, R, SL), which keeps their footprint and pins and so
+# their routes, one change at a time while the worst spread over both
+# corners falls by more than 0.2 ps.
+proc tap_spread {} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set taps [lmap pin [get_pins u_slice*/clk] {
+      lassign [clock_arrival $pin $corner] early late
+      expr {($early + $late) / 2.0}
+    }]
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps])}]
+  }
+  return $worst
+}
+proc swap_flavour {name cell} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {![$inst swapMaster [[ord::get_db] findMaster $cell]]} {
+    error "$name cannot take $cell in place"
+  }
+}
+if {$eco_balance} {
+  set trunk_taps [concat clock_branch_west clock_branch_east [lmap pin [get_pins u_slice*/clk] {
+    get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  }]]
+  unset_dont_touch [get_cells $trunk_taps]
+  set spread [tap_spread]
+  puts [format "eco: tap spread %.1f ps" $spread]
+  while 1 {
+    set best ""
+    set best_spread [expr {$spread - 0.2}]
+    foreach name $trunk_taps {
+      set cell [get_property [get_cells $name] ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_(\w+)$} $cell -> base flavour]} {
+        error "tree buffer $name is $cell, of no known flavour"
+      }
+      foreach other {L R SL} {
+        if {$other eq $flavour} {
+          continue
+        }
+        swap_flavour $name ${base}_ASAP7_75t_$other
+        set trial [tap_spread]
+        swap_flavour $name $cell
+        if {$trial < $best_spread} {
+          set best [list $name ${base}_ASAP7_75t_$other]
+          set best_spread $trial
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    swap_flavour {*}$best
+    set spread [tap_spread]
+    puts [format "eco: tap balance: %s to %s, spread %.1f ps" {*}$best $spread]
+  }
+  set_dont_touch [get_cells $trunk_taps]
+}
+
 set fillers [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 remove_fillers
 set before [cell_places]
@@ -126,7 +190,6 @@ if {$eco_balance} {
   set feed [get_nets -of_objects [get_pins clock_top_tap/A]]
   unset_dont_touch [get_cells clock_top_tap]
   unset_dont_touch $feed
-  set dbu [expr {double([$block getDbUnitsPerMicron])}]
   lassign [$tap getLocation] tap_x tap_y
   set trim_place [list [expr {$tap_x / $dbu - 1.0}] [expr {$tap_y / $dbu}]]
   set trims 0
@@ -343,6 +406,105 @@ if {[llength $left]} {
   set left [slew_violators]
   puts "eco: after buffering [dict size $nets] nets, [llength $left] pins over the slew limit left"
 }
+
+# Hold padding on setup paths. Hold repair on the global routes pads paths
+# against clock arrivals that the detailed routes and the balance above
+# move, and on the layout of the port buffer change after 2d6bdd6 the
+# AXI read data inputs kept 57 ps of hold at FF behind three hold buffers
+# while missing setup by 1.8 ps at SS. On each path under the setup
+# target, each hold buffer is taken out, or put back at the least size,
+# where the hold slack at its loads stays at hold_padding_keep or more.
+# A path that has reached the target plus its margin keeps the rest.
+set hold_padding_target 15
+set hold_padding_keep 12
+proc setup_paths_with_padding {target} {
+  with_output_to_variable text {
+    report_checks -path_delay max -corner slow -slack_max $target -group_path_count 100000 \
+      -endpoint_path_count 1 -format full -digits 1
+  }
+  set paths {}
+  set cells {}
+  foreach line [split $text \n] {
+    if {[regexp {^Startpoint:} $line]} {
+      if {[llength $cells]} {
+        lappend paths $cells
+      }
+      set cells {}
+    } elseif {[regexp {\s(\S+)/Y \(HB\dxp67_ASAP7_75t_\w+\)\s*$} $line -> inst]} {
+      lappend cells $inst
+    }
+  }
+  if {[llength $cells]} {
+    lappend paths $cells
+  }
+  return $paths
+}
+proc hold_cell_loads {inst} {
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getBTerms]]} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $loads
+}
+proc worst_hold_at {pins} {
+  set worst Inf
+  foreach name $pins {
+    set worst [expr {min($worst, [get_property [get_pins $name] slack_min])}]
+  }
+  return $worst
+}
+set padding_changed 0
+set hold_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+foreach path [setup_paths_with_padding $hold_padding_target] {
+  foreach name $path {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {[get_property [get_pins $name/Y] slack_max] >= $hold_padding_target} {
+      break
+    }
+    set loads [hold_cell_loads $inst]
+    if {![llength $loads]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    regexp {^(HB\dxp67)_ASAP7_75t_(\w+)$} $master -> size flavour
+    set rank [lsearch $hold_sizes $size]
+    lassign [$inst getLocation] x y
+    set place [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    remove_buffer $inst
+    if {[worst_hold_at $loads] >= $hold_padding_keep} {
+      incr padding_changed
+      puts [format "eco: hold padding: %s (%s) taken out, hold %.1f ps at its loads" $name $master [worst_hold_at $loads]]
+      continue
+    }
+    set kept ""
+    for {set i 0} {$i <= $rank} {incr i} {
+      set cell [lindex $hold_sizes $i]_ASAP7_75t_$flavour
+      if {$kept eq ""} {
+        set kept [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location $place \
+          -buffer_name $name -net_name ${name}_net]
+      } else {
+        replace_cell $kept $cell
+      }
+      if {[worst_hold_at $loads] >= $hold_padding_keep} {
+        break
+      }
+    }
+    if {$i < $rank} {
+      incr padding_changed
+      puts [format "eco: hold padding: %s from %s to %s, hold %.1f ps at its loads" $name $master $cell [worst_hold_at $loads]]
+    }
+  }
+}
+puts "eco: $padding_changed hold buffers taken out or made faster on setup paths"
 
 # Hold, to a margin of 2 ps at FF: sign-off read -2.2 ps where the router
 # read -1.5 ps on an earlier layout. It runs in the second round too, since
