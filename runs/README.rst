@@ -24,6 +24,7 @@ slice, 0.216 stripes   b7fd1ec   GDS, sign-off   +44.5 (s)  0       +9.1   0    
 top trial, balance     a4f1c80   merged GDS      +6.4       0       +8.0   0         n/a  50,702
 top, clean checkout    9d4aa48   sign-off FAIL   -6.2 (s)   -7.5    +6.7   0         2    50,702
 top, clean checkout    8145f4d   sign-off FAIL   +13.0 (s)  0       +6.7   0         1    50,704
+top, clean checkout    a418c80   sign-off FAIL   +17.6 (s)  0       +5.6   0         1    50,684
 bench workload         ae92316   RTL simulation  n/a        n/a     n/a    n/a       n/a  n/a
 =====================  ========  ==============  =========  ======  =====  ========  ===  ==============
 
@@ -40,5 +41,4 @@ tree, routing, ring input path and static drop; ``top_grid.rst`` the power grid'
 estimates, and ``top_route3.rst`` the route on the slice's own abstract and the ECO stages.
 ``top_ir_clock.rst`` covers the wider slice stripes for the top's drop, the clock balance and
 leaf trims on the routed top, and the two whole sign-off runs of clean checkouts; the DRC
-column of the two clean-checkout rows counts failed rules, not markers. ``top_routed.png``, ``top_routed_power.png`` and
-``slice_routed.png`` are the layouts of 8145f4d.
+column of the two clean-checkout rows counts failed rules, not markers. ``top_routed.png`` and ``top_routed_power.png`` are the layout of a418c80, ``slice_routed.png`` that of 8145f4d.

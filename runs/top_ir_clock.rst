@@ -151,3 +151,51 @@ A trial on that checkout kept hold repair off the buffers that input ports meet 
 around both hold repairs, uncommitted). It ended at -21.7 ps on ``axi_rdata[85]`` (TNS
 -132.7 ps, hold +4.1 ps at FF, hold buffers 9.57%), with the top's registers 8.5 ps later than
 the slices' on average, so it was not kept.
+
+Fourth build: port buffers, tap balance and hold padding
+--------------------------------------------------------
+
+The port buffers on the AXI read data inputs were HB1xp67 from the repair stage on, before any
+hold repair (the record above blames hold repair; that was wrong). ``buffer_ports`` takes the
+smallest usable buffer when none is named, and the top's stages free the hold buffers, so every
+port buffer of the top was an HB1xp67. 03dd500 names BUFx4 (the driver the constraints assume
+outside). Router timing of the top at SS, same clean checkout, stages from repair on rebuilt::
+
+    stage                 before (2d6bdd6)   after (03dd500)
+    repair                -22.3              +32.7
+    global route          -130.9             -15.4
+    global route repaired -23.2              +8.0
+    route                 -4.6               +9.7
+    ECO 2                 -28.6              -1.8
+    cells, area           57,929, 10,058 um2 50,660, 9,322 um2
+
+Two faults were left on that build, read on its final database in sessions of one corner each:
+
+* The tap spread was 21.1 ps at SS (limit 20). The routed split net reached the west branch
+  buffer 12.8 ps after the east one (slew 127 ps against 99), and the taps followed: 270.7 ps
+  (u_slice0) to 293.1 ps (u_slice3). a418c80 changes the threshold flavour of branch and tap
+  buffers in the first ECO round, which keeps footprints, pins and routes, one change at a time
+  while the worst spread over both corners falls. One change served: ``clock_branch_east`` from
+  BUFx16f L to R, and the spread went to 7.1 ps at SS and 10.1 ps at FF.
+* The last setup misses (-1.8 ps at SS, ``axi_rdata[37]`` and ``disp0_req_epoch[0]``) ran through
+  chains of three to five hold buffers that hold repair had added on the global routes, and held
+  57.3 ps of hold at FF on the final routes (one corner: 59.4 ps). a418c80 takes such buffers out,
+  or puts them back at the least size, on the paths under 15 ps of setup, where the hold slack
+  at their loads stays at 12 ps or more. The first ECO round took out 4 buffers, the second none.
+
+Router figures of a418c80 after both ECO rounds: setup +19.6 ps at SS (TNS 0), hold +19.7 ps at
+SS and +5.8 ps at FF, no router or antenna violation, 50,684 cells (9,323 um2), hold buffers 8.88% of cell
+area, SLVT 8.9%. This build is the one signed off below.
+
+Whole sign-off runs of a418c80 (same build, from the main checkout):
+
+* slice: ``SIGNOFF PASS srt_slice: 28 passed``; setup +54.2 ps, hold +9.0 ps, drop 0.38% (DRC on 36
+  of 132 windows).
+* top (``--record``): ``SIGNOFF FAIL srt (not signed off): 29 passed; failed: drc``, only from
+  ``fail pending/rule/M4.W.3: nothing fails under the pending row srt:drc:rule/M4.W.3: remove the
+  row``; DRC ran on 258 of 1,288 windows. Setup +17.6 ps at SS, hold +5.6 ps at FF, drop 1.34%,
+  mutants 29 of 30 and 20 of 20. The row was removed afterwards; no whole run has followed.
+* own checks: flat setup +14.3 ps at SS, hold +5.9 ps at FF, shift met; tap spread 7.5 / 10.8 ps;
+  insertion 533.3 / 344.0 ps; skew 109.5 ps at SS (FAIL, pending row clock_tree) and 68.7 ps at
+  FF; scan shift through 40 chains and the reset checks pass; SLVT 8.9 / 6.7 / 7.1%; hold
+  buffers 8.88 / 3.09 / 4.33%; IR split 1.66% and 1.70%; utilization 55.29% (FAIL, pending).
