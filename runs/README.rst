@@ -25,6 +25,7 @@ top trial, balance     a4f1c80   merged GDS      +6.4       0       +8.0   0    
 top, clean checkout    9d4aa48   sign-off FAIL   -6.2 (s)   -7.5    +6.7   0         2    50,702
 top, clean checkout    8145f4d   sign-off FAIL   +13.0 (s)  0       +6.7   0         1    50,704
 top, clean checkout    a418c80   sign-off FAIL   +17.6 (s)  0       +5.6   0         1    50,684
+top, same build        e4c29ac   sign-off PASS   +17.6 (s)  0       +5.6   0         0    50,684
 bench workload         ae92316   RTL simulation  n/a        n/a     n/a    n/a       n/a  n/a
 =====================  ========  ==============  =========  ======  =====  ========  ===  ==============
 

@@ -194,7 +194,11 @@ Whole sign-off runs of a418c80 (same build, from the main checkout):
 * top (``--record``): ``SIGNOFF FAIL srt (not signed off): 29 passed; failed: drc``, only from
   ``fail pending/rule/M4.W.3: nothing fails under the pending row srt:drc:rule/M4.W.3: remove the
   row``; DRC ran on 258 of 1,288 windows. Setup +17.6 ps at SS, hold +5.6 ps at FF, drop 1.34%,
-  mutants 29 of 30 and 20 of 20. The row was removed afterwards; no whole run has followed.
+  mutants 29 of 30 and 20 of 20. The row was removed afterwards (e4c29ac).
+* top, again after the row's removal (whole run from the main checkout at e4c29ac, same build,
+  ``--record``): ``SIGNOFF PASS srt: 30 passed; not applicable: frozen, antenna, faults, record``;
+  DRC on the same 258 of 1,288 windows, 3 of 3 items, 3,974 s for the run at 10 threads. The
+  figures equal the record above (runs/signoff.csv unchanged).
 * own checks: flat setup +14.3 ps at SS, hold +5.9 ps at FF, shift met; tap spread 7.5 / 10.8 ps;
   insertion 533.3 / 344.0 ps; skew 109.5 ps at SS (FAIL, pending row clock_tree) and 68.7 ps at
   FF; scan shift through 40 chains and the reset checks pass; SLVT 8.9 / 6.7 / 7.1%; hold

@@ -9,13 +9,12 @@ the slices on a registered ring and answers two tile-dispatcher ports.
 
 ![Routed top: two rows of four slices with the strip between them](runs/top_routed.png)
 
-**Sign-off state (build of a418c80).** The slice gives SIGNOFF PASS (28 checks). The top's
-whole run (`--record`, which renewed runs/signoff.csv) passed 29 checks, timing in both modes at
-every corner, slews, routing, LVS, gate-level simulation, static drop and levels included, and
-failed only on the pending row of the DRC rule M4.W.3, which nothing breaks any more: the row
-is now removed, so the next whole run is expected to pass, but no run has shown SIGNOFF PASS for
-the top yet. The top's DRC ran on 258 of its 1,288 windows. The build was made in a clean clone of
-2d6bdd6 whose stages from the top's repair on were rebuilt after 03dd500 and a418c80 (content-hashed
+**Sign-off state (build of a418c80).** Both levels give SIGNOFF PASS. The slice passed 28
+checks; the top's whole run from the checkout of e4c29ac (the build of a418c80, whose only later
+change is the removal of a pending DRC row that nothing broke any more) passed 30 checks: timing in
+both modes at every corner, slews, routing, DRC, LVS, gate-level simulation, static drop and levels.
+The top's DRC ran on 258 of its 1,288 windows. The build was made in a clean clone of 2d6bdd6
+whose stages from the top's repair on were rebuilt after 03dd500 and a418c80 (content-hashed
 stages, same files as main). The project's own checks pass except two (see Open): skew at flops
 at SS and slice utilization. The RTL is frozen at 0c0c2bc (doc/plan.rst, RTL freeze).
 
@@ -29,7 +28,7 @@ tool's own timing. Figures that rest on the fakeram and fakeregfile models are e
 |---|---|---|---|
 | Setup at SS, slice | 909 ps | +54.2 ps slack, sign-off | a418c80, slice whole sign-off |
 | Hold at FF, slice | 0 ps slack | +9.0 ps, sign-off | a418c80, slice whole sign-off |
-| Setup at SS, top | 909 ps | +17.6 ps slack, sign-off | a418c80, top whole sign-off |
+| Setup at SS, top | 909 ps | +17.6 ps slack, sign-off | a418c80, top whole sign-off (PASS, run from e4c29ac) |
 | Hold at FF, top | 0 ps slack | +5.6 ps, sign-off | a418c80, top whole sign-off |
 | Slew at SS, top | 320 ps | no pin over the limit, sign-off (electrical, 13 of 13) | a418c80, top whole sign-off |
 | Flat timing, both levels | met at SS and FF | setup +14.3 ps at SS and +178.4 ps at FF, hold +19.7 ps at SS and +5.9 ps at FF; shift mode met | a418c80, own check |
@@ -55,9 +54,6 @@ planned (runs/n_entries.rst). No function was cut.
 
 ## Open
 
-* Top sign-off: the whole run of a418c80 failed only because the pending row of DRC rule
-  M4.W.3 had nothing left to cover (the slice grid's wide power vias are gone since 2d6bdd6);
-  the row is removed and the top needs one more whole run to show SIGNOFF PASS.
 * Skew at flops across both levels: 109.5 ps at SS against 100 ps, with 5% OCV in full. The top's
   own registers spread 43 ps between midway arrivals (u_ring.head_data_n_q[53] earliest,
   u_xbar.capture_status_q[3] latest), and the tap balance of a418c80 made the whole tree about
