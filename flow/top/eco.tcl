@@ -9,6 +9,7 @@ if {![info exists eco_in]} {
   set eco_out build/srt/11_eco
   set eco_stage eco
   set eco_balance 1
+  set eco_flavour 1
 }
 
 source flow/top/corners.tcl
@@ -159,6 +160,173 @@ if {$eco_balance} {
   set_dont_touch [get_cells $trunk_taps]
 }
 
+# Leaf flavour balance. Skew at flops across both levels is the latest late
+# arrival less the earliest early one, with OCV in full; the slices' own
+# registers span 89 ps of it at SS, and the top's tree set both ends (from
+# 423.8 ps at u_ring.head_data_n_q[53] to 533.3 ps at
+# u_xbar.capture_status_q[3] in flat timing on the layout of a418c80, 109.5
+# ps). The clock buffers on the path to the latest register take a faster
+# threshold flavour, or those to the earliest a slower one, one change at a
+# time, while the estimate across both levels falls by more than 0.2 ps and
+# the worst setup slack stays above clock_leaf_setup_margin (or where it
+# was). A flavour keeps the footprint and pins, so no wire changes. The
+# pass runs before the incremental route opens, as the tap balance does: run
+# later, within it, its cells' nets were routed again, and the top's latest
+# registers came 7 to 13 ps later than estimated (the load of
+# clkbuf_2_0_0_clock_top_tap_net grew by 3.4 fF and the next buffer's delay
+# by 12 ps, on the trial with the balance in both rounds). In the first
+# round the trim buffers follow it; the second round repeats it on the
+# first round's routes.
+# The top's registers are kept this far inside the window that the slices'
+# estimate gives, against the difference between the router's estimate and
+# flat timing.
+set clock_leaf_flavour_guard 2.0
+# The top's mean arrival stays within this of where the pass found it, so
+# that the trim ahead of the top's tap keeps the means of both levels level
+# and the port budgets hold: on the layout of a418c80, a
+# pass without this bound slowed the root of the top's tree and moved the
+# top's mean 14 ps after the slices', and the routed tree then reached one
+# branch 18 ps later than the pass had estimated (skew 108.0 ps in flat
+# timing, against 97.9 ps estimated).
+set clock_leaf_flavour_mean_shift 2.0
+proc clock_path_cells {pin} {
+  set cells {}
+  set iterm [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] findITerm CLK]
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ([string match clock_* [$driver getName]] && ![string match clock_leaf_trim* [$driver getName]])} {
+      break
+    }
+    lappend cells [$driver getName]
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  return $cells
+}
+proc flavour_steps {name direction} {
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  if {![regexp {^((BUF|INV)\w*)_ASAP7_75t_(L|R|SL)$} $master -> base kind flavour]} {
+    return {}
+  }
+  set speed {R 0 L 1 SL 2}
+  set steps {}
+  foreach other {R L SL} {
+    set change [expr {[dict get $speed $other] - [dict get $speed $flavour]}]
+    if {($direction eq "faster" && $change > 0) || ($direction eq "slower" && $change < 0)} {
+      lappend steps ${base}_ASAP7_75t_$other
+    }
+  }
+  return $steps
+}
+proc leaf_arrivals {pins} {
+  foreach pin $pins {
+    set ::leaf_times($pin) [clock_arrival [get_pins $pin] slow]
+  }
+}
+# Skew estimate at SS: the top's registers from their arrivals, the slices'
+# from the taps and the slices' own trees (with the OCV derate), with a
+# guard of clock_leaf_flavour_guard on the top's side
+proc flavour_skew {} {
+  set early 1e9
+  set late -1e9
+  set sum 0.0
+  foreach pin [array names ::leaf_times] {
+    lassign $::leaf_times($pin) e l
+    set sum [expr {$sum + $e + $l}]
+    if {$e < $early} {
+      set early $e
+      set ::leaf_earliest $pin
+    }
+    if {$l > $late} {
+      set late $l
+      set ::leaf_latest $pin
+    }
+  }
+  set ::leaf_mean [expr {$sum / 2.0 / [array size ::leaf_times]}]
+  set guard $::clock_leaf_flavour_guard
+  return [expr {max($late + $guard, $::slice_late) - min($early - $guard, $::slice_early)}]
+}
+if {$eco_flavour} {
+  set slice_early 1e9
+  set slice_late -1e9
+  foreach pin [get_pins u_slice*/clk] {
+    lassign [clock_arrival $pin slow] early late
+    lassign [slice_clock_insertion slow [get_property $pin slew_max]] inside_min inside_max
+    set slice_early [expr {min($slice_early, $early + 0.95 * $inside_min)}]
+    set slice_late [expr {max($slice_late, $late + 1.05 * $inside_max)}]
+  }
+  array unset leaf_times
+  array set subtree {}
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
+    set master [get_property [$pin instance] ref_name]
+    if {![string match *_ASAP7_75t_* $master] || [string match ICG* $master]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set paths($name) [clock_path_cells $pin]
+    foreach cell $paths($name) {
+      lappend subtree($cell) $name
+    }
+  }
+  leaf_arrivals [array names paths]
+  set skew [flavour_skew]
+  set start_mean $leaf_mean
+  set setup_floor [expr {min([worst_slack -max], $clock_leaf_setup_margin)}]
+  puts [format "eco: flavour balance from %.1f ps (slices %.1f to %.1f ps, setup floor %.1f ps)" \
+    $skew $slice_early $slice_late $setup_floor]
+  set swaps 0
+  while {$swaps < 200} {
+    set best ""
+    set best_skew [expr {$skew - 0.2}]
+    foreach {pin direction} [list $leaf_latest faster $leaf_earliest slower] {
+      foreach cell $paths($pin) {
+        set old [[[$block findInst $cell] getMaster] getName]
+        foreach new [flavour_steps $cell $direction] {
+          swap_flavour $cell $new
+          set saved [lmap name $subtree($cell) {set leaf_times($name)}]
+          leaf_arrivals $subtree($cell)
+          set trial [flavour_skew]
+          if {$trial < $best_skew && abs($leaf_mean - $start_mean) <= $clock_leaf_flavour_mean_shift
+                && [worst_slack -max] >= $setup_floor} {
+            set best [list $cell $new]
+            set best_skew $trial
+          }
+          foreach name $subtree($cell) times $saved {
+            set leaf_times($name) $times
+          }
+          swap_flavour $cell $old
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best cell new
+    set old [[[$block findInst $cell] getMaster] getName]
+    swap_flavour $cell $new
+    leaf_arrivals [array names paths]
+    set skew [flavour_skew]
+    incr swaps
+    puts [format "eco: flavour balance: %s from %s to %s (%d registers), skew %.1f ps, mean %+.1f ps" \
+      $cell $old $new [llength $subtree($cell)] $skew [expr {$leaf_mean - $start_mean}]]
+  }
+  puts [format "eco: %d flavour changes, skew estimate %.1f ps at SS" $swaps $skew]
+}
+
 set fillers [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 remove_fillers
 set before [cell_places]
@@ -304,6 +472,7 @@ if {$eco_balance} {
   }
   puts "eco: $trimmed early leaves trimmed"
 }
+
 
 # Port buffers. Every port meets a buffer first, as buffer_ports left it
 # (or a hold buffer that hold repair made of it, or the tie cell of a
@@ -506,15 +675,19 @@ foreach path [setup_paths_with_padding $hold_padding_target] {
 }
 puts "eco: $padding_changed hold buffers taken out or made faster on setup paths"
 
-# Hold, to a margin of 2 ps at FF: sign-off read -2.2 ps where the router
-# read -1.5 ps on an earlier layout. It runs in the second round too, since
+# Hold, to a margin of 5 ps at FF, as at the route stage. A margin of 2 ps
+# covered the difference between the router and sign-off (sign-off read
+# -2.2 ps where the router read -1.5 ps on an earlier layout), but left the
+# least hold at 2.2 ps in flat timing once the leaf flavour balance had
+# delayed the clock to the ring's head registers (first trial of that
+# balance), against +5.6 ps before. It runs in the second round too, since
 # a driver made stronger for its slew can be a hold buffer (one went to
 # BUFx24 there and left -16.6 ps at FF, on a trial layout after b7fd1ec).
 # Hold buffers keep 15 ps of setup slack in hand: on input port paths the
 # port budgets here, with both corners in one session, count from another
 # register than at sign-off, one corner at a time, and the second round's
 # hold buffers on axi_rdata[172] left +6.4 ps here and -6.2 ps at sign-off.
-set eco_hold_margin 2
+set eco_hold_margin 5
 set eco_hold_setup_margin 15
 unset_path_exceptions -from [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
