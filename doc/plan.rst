@@ -555,7 +555,11 @@ that the routed slice's views session measures. The same round gives a trim buff
 of the top's tree whose registers come more than 10 ps before the top's mean, when the paths
 they launch have the setup slack to spare. The skew at flops is counted from flat timing as
 the latest late arrival less the earliest early one, with 5% OCV on both, so the spread of
-midway arrivals must stay under about 30 ps.
+midway arrivals must stay under about 30 ps. The slices' own registers take about 89 ps of that
+at SS, so both ECO rounds then change the threshold flavour of the clock buffers above the top's
+latest and earliest registers (faster or slower, no new wire), before the round's incremental
+route opens, until the top's registers lie inside the slices' window with 2 ps to spare, the
+top's mean moving by at most 2 ps.
 
 =========================================  =========  =========================================
 Target                                     Limit      Plan

@@ -26,6 +26,7 @@ top, clean checkout    9d4aa48   sign-off FAIL   -6.2 (s)   -7.5    +6.7   0    
 top, clean checkout    8145f4d   sign-off FAIL   +13.0 (s)  0       +6.7   0         1    50,704
 top, clean checkout    a418c80   sign-off FAIL   +17.6 (s)  0       +5.6   0         1    50,684
 top, same build        e4c29ac   sign-off PASS   +17.6 (s)  0       +5.6   0         0    50,684
+top, leaf flavours     444dba3   sign-off PASS   +19.9 (s)  0       +8.2   0         0    51,888
 bench workload         ae92316   RTL simulation  n/a        n/a     n/a    n/a       n/a  n/a
 =====================  ========  ==============  =========  ======  =====  ========  ===  ==============
 
@@ -41,5 +42,5 @@ that its record check compares later runs with. The ``top_*.rst`` records cover 
 tree, routing, ring input path and static drop; ``top_grid.rst`` the power grid's DRC and drop
 estimates, and ``top_route3.rst`` the route on the slice's own abstract and the ECO stages.
 ``top_ir_clock.rst`` covers the wider slice stripes for the top's drop, the clock balance and
-leaf trims on the routed top, and the two whole sign-off runs of clean checkouts; the DRC
-column of the two clean-checkout rows counts failed rules, not markers. ``top_routed.png`` and ``top_routed_power.png`` are the layout of a418c80, ``slice_routed.png`` that of 8145f4d.
+leaf trims and the leaf flavour balance on the routed top, and the whole sign-off runs of clean checkouts; the DRC
+column of the two clean-checkout rows counts failed rules, not markers. ``top_routed.png`` and ``top_routed_power.png`` are the layout of 444dba3, ``slice_routed.png`` that of 8145f4d.

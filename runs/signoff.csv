@@ -7,19 +7,19 @@ srt,bench_random_handles_per_cycle,0.66
 srt,bench_random_lookup_latency_cycles,184
 srt,bench_random_returns_per_cycle,0.191
 srt,bench_returns_per_cycle,2
-srt,cell_area_um2,9323.01
+srt,cell_area_um2,9393.6
 srt,core_area_um2,125112
 srt,die_area_um2,125112
 srt,excepted_endpoints,558
 srt,exceptions,16
-srt,hold_slack_ns,0.005618
+srt,hold_slack_ns,0.00821
 srt,max_delays_ns,16.818
 srt,period_ns,0.909
-srt,power_mw,424.109
-srt,setup_slack_ns,0.017609
+srt,power_mw,424.11
+srt,setup_slack_ns,0.01987
 srt,synth_cells,25587
 srt,timed_endpoints,61204
-srt,wire_length_um,1.17763e+06
+srt,wire_length_um,1.17847e+06
 srt_slice,bench_fills_per_cycle,1
 srt_slice,bench_handles_per_cycle,8
 srt_slice,bench_lookup_latency_cycles,9

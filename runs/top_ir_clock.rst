@@ -203,3 +203,54 @@ Whole sign-off runs of a418c80 (same build, from the main checkout):
   insertion 533.3 / 344.0 ps; skew 109.5 ps at SS (FAIL, pending row clock_tree) and 68.7 ps at
   FF; scan shift through 40 chains and the reset checks pass; SLVT 8.9 / 6.7 / 7.1%; hold
   buffers 8.88 / 3.09 / 4.33%; IR split 1.66% and 1.70%; utilization 55.29% (FAIL, pending).
+
+Fifth build: leaf flavour balance of the top's tree
+---------------------------------------------------
+
+Skew at flops across both levels was 109.5 ps at SS on the build of a418c80 (limit 100). Flat
+timing's clock arrivals (own check) showed where: the slices' own registers spanned 432.3 to 521.5
+ps (89.2 ps), and the top's registers set both ends, from 423.8 ps early (u_ring.head_data_n_q[53],
+behind the inject gate's leaf clkbuf_leaf_3__17957_) to 533.3 ps late (u_xbar.capture_status_q[3],
+behind clkbuf_leaf_307_clock_top_tap_net). In a session of one corner, changing the threshold
+flavour of one clock buffer moved the registers below it by 5 to 13 ps (BUFx12f SL to L +5 ps, SL
+to R +13 ps, BUFx4 L to SL -6 ps), with no new wire.
+
+444dba3 adds a pass to both ECO rounds: the buffers on the clock path of the latest register take a
+faster flavour, or those of the earliest a slower one, one change at a time, while the estimated
+skew across both levels (the top's registers from their arrivals, the slices' from the taps and
+their own trees) falls by more than 0.2 ps, with the top's registers held 2 ps inside the slices'
+window, the top's mean within 2 ps of where it was, and setup above its floor. Trials on the same
+routed top (stages from the ECO on rebuilt, router at 4 and 8 threads):
+
+    trial                                  estimate   flat skew SS   flat hold FF
+    a418c80 (no pass)                      n/a        109.5          +5.9
+    pass in round 1, no mean bound          97.9       108.0          n/a
+    pass in round 1, mean bound             99.3        98.9          +2.2
+    pass in both rounds, inside the route   97.4       105.3          n/a
+    pass before the route opens, both       97.7        93.8          +8.3
+
+* Without the mean bound the pass slowed the root of the top's tree (clkbuf_0_clock_top_tap_net L
+  to R), the top's mean moved 14 ps after the slices', and the router's setup fell to +9.4 ps.
+* Run inside the incremental route, the pass's cells counted as changed, their nets were laid
+  again, and the latest registers came 7 to 13 ps later than estimated (the load of
+  clkbuf_2_0_0_clock_top_tap_net grew by 3.4 fF, the next buffer's delay by 12 ps). Run before the
+  route opens, as the tap balance does, the estimate held: 97.7 ps less the 4 ps guard is 93.7, and
+  flat timing read 93.8.
+* The flavour changes delayed the ring's head registers, and hold repair to its margin of 2 ps left
+  +2.2 ps at FF in flat timing; the margin is now 5 ps, as at the route stage. Hold buffers rose to
+  9.57% of the top's cell area (limit 10%).
+
+Router figures of 444dba3 after both ECO rounds: setup +18.7 ps at SS, hold +21.9 ps at SS and +8.3
+ps at FF, 51,888 cells (9,393.6 um2). Flat timing: setup +14.7 ps at SS, hold +8.3 ps at FF; shift
+met. Clock: tap spread 7.5 / 10.8 ps, insertion 523.0 / 348.1 ps, skew 93.8 ps at SS and 72.7 ps
+at FF. The build is a clean clone of e4c29ac with the build of a418c80 copied in and the stages
+from the top's ECO rebuilt after 444dba3 (content-hashed stages).
+
+Whole sign-off run of the top on this build, from the main checkout at 444dba3 (``--record``,
+which renewed runs/signoff.csv): ``SIGNOFF PASS srt: 30 passed; not applicable: frozen, antenna,
+faults, record``; setup +19.9 ps at SS, hold +8.2 ps at FF, drop 1.27% (VDD) and 1.34% (VSS),
+mutants as before (the one survivor in srt_epoch), DRC on 258 of 1,288 windows. The slice is
+unchanged from the build of a418c80 (SIGNOFF PASS). Own checks on this build: scan shift through
+40 chains, reset checks, SLVT 8.7 / 6.7 / 7.0%, hold buffers 9.57 / 3.09 / 4.49%, IR split 1.66%
+and 1.70% pass; utilization 55.29% fails (pending). The clock_tree row is gone from
+signoff/pending.

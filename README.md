@@ -9,14 +9,14 @@ the slices on a registered ring and answers two tile-dispatcher ports.
 
 ![Routed top: two rows of four slices with the strip between them](runs/top_routed.png)
 
-**Sign-off state (build of a418c80).** Both levels give SIGNOFF PASS. The slice passed 28
-checks; the top's whole run from the checkout of e4c29ac (the build of a418c80, whose only later
-change is the removal of a pending DRC row that nothing broke any more) passed 30 checks: timing in
-both modes at every corner, slews, routing, DRC, LVS, gate-level simulation, static drop and levels.
-The top's DRC ran on 258 of its 1,288 windows. The build was made in a clean clone of 2d6bdd6
-whose stages from the top's repair on were rebuilt after 03dd500 and a418c80 (content-hashed
-stages, same files as main). The project's own checks pass except two (see Open): skew at flops
-at SS and slice utilization. The RTL is frozen at 0c0c2bc (doc/plan.rst, RTL freeze).
+**Sign-off state (build of 444dba3).** Both levels give SIGNOFF PASS. The slice passed 28
+checks (build of a418c80; no slice file has changed since). The top's whole run from the checkout
+of 444dba3 passed 30 checks: timing in both modes at every corner, slews, routing, DRC, LVS,
+gate-level simulation, static drop and levels. The top's DRC ran on 258 of its 1,288 windows. The
+build was made in a clean clone of e4c29ac holding the build of a418c80, with the top's two ECO
+stages and the GDS rebuilt after 444dba3 (content-hashed stages, same files as main). The project's
+own checks pass except slice utilization (see Open). The RTL is frozen at 0c0c2bc (doc/plan.rst,
+RTL freeze).
 
 ## Targets and results
 
@@ -28,10 +28,10 @@ tool's own timing. Figures that rest on the fakeram and fakeregfile models are e
 |---|---|---|---|
 | Setup at SS, slice | 909 ps | +54.2 ps slack, sign-off | a418c80, slice whole sign-off |
 | Hold at FF, slice | 0 ps slack | +9.0 ps, sign-off | a418c80, slice whole sign-off |
-| Setup at SS, top | 909 ps | +17.6 ps slack, sign-off | a418c80, top whole sign-off (PASS, run from e4c29ac) |
-| Hold at FF, top | 0 ps slack | +5.6 ps, sign-off | a418c80, top whole sign-off |
-| Slew at SS, top | 320 ps | no pin over the limit, sign-off (electrical, 13 of 13) | a418c80, top whole sign-off |
-| Flat timing, both levels | met at SS and FF | setup +14.3 ps at SS and +178.4 ps at FF, hold +19.7 ps at SS and +5.9 ps at FF; shift mode met | a418c80, own check |
+| Setup at SS, top | 909 ps | +19.9 ps slack, sign-off | 444dba3, top whole sign-off (PASS) |
+| Hold at FF, top | 0 ps slack | +8.2 ps, sign-off | 444dba3, top whole sign-off (PASS) |
+| Slew at SS, top | 320 ps | no pin over the limit, sign-off (electrical, 13 of 13) | 444dba3, top whole sign-off |
+| Flat timing, both levels | met at SS and FF | setup +14.7 ps at SS and +179.1 ps at FF, hold +19.8 ps at SS and +8.3 ps at FF; shift mode met | 444dba3, own check |
 | Handles compared per cycle | 8 | 8.000 | 159d3ac, bench workload |
 | Descriptors filled per cycle | 1 | 1.000 | 159d3ac, bench workload |
 | Descriptors returned per cycle | 2 | 2.000 | 159d3ac, bench workload |
@@ -39,13 +39,13 @@ tool's own timing. Figures that rest on the fakeram and fakeregfile models are e
 | Cells | about 206,000 | 217,555 synthesized (8 x 23,996 + 25,587) | 0c0c2bc, synthesis |
 | SRAMs | 48 | 48 | 0c0c2bc |
 | Slice utilization at start | 56% | 55.3%, outline at its least size (open) | 85b5f32, own check |
-| SLVT share | at most 35% | slice 6.7%, top 8.9%, flat 7.1% | a418c80, own check |
-| H-tree tap arrival spread | 20 ps | 7.5 ps at SS, 10.8 ps at FF | a418c80, own check |
-| Insertion delay, root to flop | 600 ps | 533.3 ps at SS, 344.0 ps at FF | a418c80, own check |
-| Skew at flops, both levels | 100 ps | 109.5 ps at SS (missed, open), 68.7 ps at FF, with 5% OCV in full | a418c80, own check |
-| Hold buffers | at most 10% of cell area | top 8.88%, slice 3.09%, flat 4.33% | a418c80, own check |
-| Static IR drop, slice + top | 3% per rail | 1.66% on VDD, 1.70% on VSS (slice 0.38% and 0.36%, top 1.27% and 1.34%) | a418c80, slice and top whole sign-off, own IR split check |
-| Mutants caught | 26 of 30, 14 of 20 | slice 28 and 18, top 29 and 20 | a418c80, slice and top whole sign-off (runs/mutants.rst) |
+| SLVT share | at most 35% | slice 6.7%, top 8.7%, flat 7.0% | 444dba3, own check |
+| H-tree tap arrival spread | 20 ps | 7.5 ps at SS, 10.8 ps at FF | 444dba3, own check |
+| Insertion delay, root to flop | 600 ps | 523.0 ps at SS, 348.1 ps at FF | 444dba3, own check |
+| Skew at flops, both levels | 100 ps | 93.8 ps at SS, 72.7 ps at FF, with 5% OCV in full | 444dba3, own check |
+| Hold buffers | at most 10% of cell area | top 9.57%, slice 3.09%, flat 4.49% | 444dba3, own check |
+| Static IR drop, slice + top | 3% per rail | 1.66% on VDD, 1.70% on VSS (slice 0.38% and 0.36%, top 1.27% and 1.34%) | a418c80 slice and 444dba3 top whole sign-off, own IR split check |
+| Mutants caught | 26 of 30, 14 of 20 | slice 28 and 18, top 29 and 20 | a418c80 slice and 444dba3 top whole sign-off (runs/mutants.rst) |
 | Coverage, lines and branches | 90% | slice 100%, top 99.7% and 99.5% | 8145f4d, slice and top whole sign-off |
 
 The design is 6% over the planned cell count with `N_ENTRIES` at 192, the smallest the
@@ -54,14 +54,10 @@ planned (runs/n_entries.rst). No function was cut.
 
 ## Open
 
-* Skew at flops across both levels: 109.5 ps at SS against 100 ps, with 5% OCV in full. The top's
-  own registers spread 43 ps between midway arrivals (u_ring.head_data_n_q[53] earliest,
-  u_xbar.capture_status_q[3] latest), and the tap balance of a418c80 made the whole tree about
-  34 ps longer (insertion 533.3 ps), which widens the OCV share. The next step is to speed the
-  latest leaves, or to balance the taps by speeding the west branch rather than slowing the east.
 * Slice utilization at start is 55.3%, not 56%: its outline is already at the least width and
   height that the macros and ring pins allow.
-* Thin margins: top hold +5.6 ps at FF, flat hold +5.9 ps at FF.
+* Thin margins: top hold +8.2 ps at FF, flat hold +8.3 ps at FF, skew 93.8 ps at SS against 100,
+  and the top's hold buffers at 9.57% of its cell area against 10%.
 
 ## Use
 
