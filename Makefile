@@ -200,8 +200,17 @@ signoff:
 	signoff run signoff/srt_slice.toml -j $(THREADS) || failed="$$failed signoff-srt_slice"; \
 	signoff run signoff/srt.toml -j $(THREADS) || failed="$$failed signoff-srt"; \
 	$(MAKE) -k checks || failed="$$failed checks"; \
+	$(MAKE) cell-counts || failed="$$failed cell-counts"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# Cell counts of both levels and the block as synthesized, placed and routed,
+# without fill, tap and decap cells, and the origin of the top's repeaters
+.PHONY: cell-counts
+cell-counts:
+	python3 flow/cell_counts.py
+
 clean-slice:
 	rm -rf $(SLICE)
+
+include flow/handoff.mk

@@ -14,7 +14,7 @@ proc fail {text} {
 }
 
 file mkdir $out
-file delete $out/clock_arrival.tsv
+file delete $out/clock_arrival.tsv $out/slack.tsv
 foreach file [list $top.v $top.spef $slice.v $slice.spef $sdc] {
   if {![file exists $file]} {
     fail "$file is missing"
@@ -90,19 +90,24 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# Slack
+# Slack, also kept in slack.tsv for the hand-off check
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/hold.rpt
+set slack_table [open $out/slack.part w]
+puts $slack_table "check\tworst_ps\ttotal_ps"
 set failed 0
 foreach {check side} {setup max hold min} {
   set worst [worst_slack -$side]
   set total [total_negative_slack -$side]
+  puts $slack_table [format "%s\t%.3f\t%.3f" $check $worst $total]
   set verdict [expr {$worst >= 0 ? "PASS" : "FAIL"}]
   if {$worst < 0} {
     set failed 1
   }
   puts [format "%s flat %s %s %s: worst slack %.1f ps, total %.1f ps" $verdict $check $mode $corner $worst $total]
 }
+close $slack_table
+file rename -force $out/slack.part $out/slack.tsv
 if {$unannotated > 0} {
   puts "FAIL flat parasitics $mode $corner: $unannotated drivers without parasitics"
   set failed 1
