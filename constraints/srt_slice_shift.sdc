@@ -23,8 +23,9 @@ foreach macro {fakeram_256x64 fakeregfile_128x64} {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
 
-# Scan enable and test mode held on for shifting
-set_case_analysis 1 [get_ports scan_en]
+# Test mode held on for shifting. The scan enable stays free, so that its
+# tree is timed from the port, inside the shift budget, into every scan
+# flop and clock gate, and the shift and capture paths are both timed.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drivers and loads at the slice edge

@@ -43,3 +43,12 @@ proc check_constrained {} {
     error "unconstrained endpoints or unclocked registers"
   }
 }
+
+# Hold repair with the scan enable free and test mode low. The scan enable
+# has the same minimum budget in both modes, and its case analysis would
+# hide the paths from its port into the scan flops that shift mode times.
+proc scan_enable_hold_repair {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+}

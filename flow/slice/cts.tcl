@@ -17,13 +17,13 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set_wire_rc -clock -layer M5
 
 # A buffer on every port, and a buffer tree for the scan enable and test
-# mode. Their case analysis is lifted for the repair, because it hides the
-# slews that shift mode sees (on routed wires one leaf of the scan enable
-# read 16 ps in the router's timer and 309 ps at sign-off, against a limit
-# of 320 ps).
+# mode. Their case analysis is lifted for both, because buffer_ports skips
+# an input held constant, and the constant hides the slews that shift mode
+# sees (on routed wires one leaf of the scan enable read 16 ps in the
+# router's timer and 309 ps at sign-off, against a limit of 320 ps).
 estimate_parasitics -placement
-buffer_ports
 unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
@@ -133,7 +133,7 @@ set setup_margin 15
 set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+scan_enable_hold_repair $hold_margin
 detailed_placement
 check_placement
 check_constrained

@@ -63,7 +63,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+scan_enable_hold_repair $hold_margin
 
 # Hold repair adds its buffers after the slew repair, and one of the weak
 # ones drove a 15 fF net to 0.344 ns at sign-off, against 0.32. The global
