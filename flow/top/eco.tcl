@@ -10,6 +10,7 @@ if {![info exists eco_in]} {
   set eco_stage eco
   set eco_balance 1
   set eco_flavour 1
+  set eco_slew_flavour 0
 }
 
 source flow/top/corners.tcl
@@ -327,6 +328,31 @@ if {$eco_flavour} {
   puts [format "eco: %d flavour changes, skew estimate %.1f ps at SS" $swaps $skew]
 }
 
+# Drivers near the slew limit take the fastest flavour of their size, which
+# keeps their footprint and wires, ahead of the incremental route (inside
+# it, a swapped cell's nets are routed again). The slew repair below
+# resizes, and the routes that it lays again move the slews of their
+# neighbours: on a trial layout with the second round at 304 ps alone, its
+# final extraction read four pins over 304 ps and sign-off one at 343 ps,
+# a BUFx2 driving 92 um.
+if {$eco_slew_flavour > 0} {
+  set_max_transition $eco_slew_flavour [current_design]
+  set swapped 0
+  foreach pin_name [slew_violators] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set name [get_full_name [get_cells -of_objects $driver]]
+      set master [[[$block findInst $name] getMaster] getName]
+      if {[regexp {^(.+_ASAP7_75t_)(L|R)$} $master -> stem flavour]} {
+        swap_flavour $name ${stem}SL
+        incr swapped
+      }
+    }
+  }
+  set_max_transition 304 [current_design]
+  puts "eco: $swapped drivers over $eco_slew_flavour ps of slew to SLVT, [llength [slew_violators]] pins over 304 ps"
+}
+
 set fillers [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 remove_fillers
 set before [cell_places]
@@ -583,8 +609,10 @@ if {[llength $left]} {
 # while missing setup by 1.8 ps at SS. On each path under the setup
 # target, each hold buffer is taken out, or put back at the least size,
 # where the hold slack at its loads stays at hold_padding_keep or more.
-# A path that has reached the target plus its margin keeps the rest.
-set hold_padding_target 15
+# A path that has reached the target plus its margin keeps the rest. The
+# target was 15 ps, which left the AXI read data at +22 ps of setup at SS
+# behind three hold buffers, with +52 ps of hold at FF.
+set hold_padding_target 40
 set hold_padding_keep 12
 proc setup_paths_with_padding {target} {
   with_output_to_variable text {

@@ -10,4 +10,7 @@ set eco_out build/srt/final
 set eco_stage eco2
 set eco_balance 0
 set eco_flavour 1
+
+# Drivers over 270 ps of slew go to SLVT ahead of the last round's routes
+set eco_slew_flavour 270
 source flow/top/eco.tcl
