@@ -9,7 +9,7 @@ export CHECK_TIMEOUT
 RUN_CHECK := sh checks/run.sh
 FOUR_STATE := sh tools/fourstate_sim.sh
 
-CHECK_NAMES := flat-timing clock-tree scan-shift reset-x reset-x-netlist utilization vt-mix hold-buffers ir-split
+CHECK_NAMES := flat-timing port-budgets clock-tree scan-shift reset-x reset-x-netlist utilization vt-mix hold-buffers ir-split
 BAD_NAMES := $(filter-out reset-x-netlist,$(CHECK_NAMES)) scan-ports
 
 .PHONY: checks checks-bad $(foreach name,$(CHECK_NAMES),check-$(name)) $(foreach name,$(BAD_NAMES),check-$(name)-bad)
@@ -46,6 +46,32 @@ check-flat-timing-bad:
 	@grep -q "^FAIL flat setup func slow" $(CHECKS)/bad/flat.log \
 	  || { echo "the flat timing check did not fail on setup, see $(CHECKS)/bad/flat.log"; exit 1; }
 	@echo "the flat timing check failed on its bad constraints, as it must"
+
+# Outside part of every slice port path against the slice's budgets, max at
+# SS and min at FF, on the flat design of the stage
+BUDGET_RUNS := slow fast
+
+check-port-budgets:
+	@failed=0; \
+	for corner in $(BUDGET_RUNS); do \
+	  BUDGET_CORNER=$$corner BUDGET_SDC=constraints/srt_func.sdc BUDGET_SLICE_SDC=$(SLICE_SDC) \
+	  BUDGET_TOP=$(FLAT_TOP) BUDGET_SLICE=$(FLAT_SLICE) BUDGET_OUT=$(CHECKS)/budgets/$$corner \
+	    $(RUN_CHECK) "port budget $$corner" $(CHECKS)/budgets/$$corner.log \
+	    sta -no_splash -threads $(THREADS) -exit checks/port_budgets.tcl || failed=1; \
+	done; \
+	exit $$failed
+
+# The bad constraints give the responses 100 ps outside the slice, which the
+# merge of eight slices into the port registers can't meet
+check-port-budgets-bad:
+	@if BUDGET_CORNER=slow BUDGET_SDC=constraints/srt_func.sdc BUDGET_SLICE_SDC=tests/cases/port_budgets_bad.sdc \
+	  BUDGET_TOP=$(FLAT_TOP) BUDGET_SLICE=$(FLAT_SLICE) BUDGET_OUT=$(CHECKS)/bad/budgets \
+	    $(RUN_CHECK) "port budget slow" $(CHECKS)/bad/budgets.log \
+	    sta -no_splash -threads $(THREADS) -exit checks/port_budgets.tcl > /dev/null; then \
+	  echo "the port budget check passed responses that no path brings out in 100 ps"; exit 1; fi
+	@grep -q "^FAIL port budget slow max rsp_out .*budget 100 ps" $(CHECKS)/bad/budgets.log \
+	  || { echo "the port budget check did not fail on the responses, see $(CHECKS)/bad/budgets.log"; exit 1; }
+	@echo "the port budget check failed on its bad budgets, as it must"
 
 # Clock tree targets at both corners
 check-clock-tree:
