@@ -718,7 +718,9 @@ puts "eco: $padding_changed hold buffers taken out or made faster on setup paths
 set eco_hold_margin 5
 set eco_hold_setup_margin 15
 unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
+set_case_analysis 0 [get_ports scan_en]
 set_false_path -from [get_ports {scan_in[*]}]
 detailed_placement
 check_placement

@@ -47,9 +47,13 @@ repair_timing -setup -setup_margin $setup_margin
 # The functional constraints cut the scan data ports, but shift mode times
 # their hold into each chain's first flop against the same min delay of 0
 # at the mean clock arrival. The cut is lifted for hold repair alone, or
-# those paths miss hold in shift by up to 44 ps at sign-off.
+# those paths miss hold in shift by up to 44 ps at sign-off. The scan
+# enable is left free too, since shift mode times its hold from the port
+# (a trial with a narrower die missed by 25 ps at u_ring.cross_data[168]/SE).
 unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 set_false_path -from [get_ports {scan_in[*]}]
 
 detailed_placement
