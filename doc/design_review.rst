@@ -156,3 +156,88 @@ stalls, release-pending ordering of fills, the ring order and return check, ring
 55 ps needed against about 70 ps of minimum data delay), the B2 compare path (about 540 ps), strip
 paths (about 450 ps for 400 um), clock insertion (about 500 ps), the IR split, M6 demand along the
 rows (1,200 to 2,300 wires against about 3,600 tracks), and the scan and clock-gate test enables.
+
+Findings on the frozen layout
+=============================
+
+Six possible faults were raised from the files of 02bf400, before any run was made for them. Each
+was then tried on the build of 5557da9 (the first build from an empty folder) or on trial builds
+beside it, and rows 16 to 21 give what the runs showed. A finding that a run did not bear out is
+marked so, and the design was left alone there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 42 8 30 16
+
+   * - #
+     - Finding
+     - Severity
+     - What the runs showed, and the fix
+     - Shown by
+   * - 16
+     - The slices' -20 ps hold budgets come from a 35 ps offset between two slice taps, but the
+       capture, relay, crossing and injection registers beside each slice hang on the top's own
+       tree, which spreads from about 424 to 533 ps. Such paths may meet hold only through the
+       top's hold buffers.
+     - medium
+     - Borne out for the slice outputs, not for the inputs. The new port budget check measures, in
+       all eight placements, the part of each slice port path outside the slice against the
+       slice's reference register. At SS every port keeps its budget (least margin 25.9 ps, ring
+       out of ``u_slice3``). At FF every input keeps its -20 ps, the ring heads and crossings with
+       32 ps or more, but the outputs into the top's capture registers do not: their clocks come
+       up to 40 ps after the reference, and ``alloc_handle`` out of ``u_slice7`` asks for 40.2 ps
+       against the 20 ps that the budget allows (216 port instances in all, build of 5557da9).
+       Flat hold meets by 35 to 65 ps, on the slices' own surplus and, for ``rsp_*``, on the top's
+       hold buffers. The fix, output budgets derived from the measured arrivals (about -45 ps),
+       changes the slice's constraints and so every stage of both levels; it is pending.
+     - ``make check-port-budgets``
+   * - 17
+     - The top's ECO reads one SPEF for the slow and the fast corner, while sign-off times slow
+       with maximum RC and fast with minimum RC, so hold repair may pass paths that sign-off fails.
+     - medium
+     - Not borne out. The kit has one set of extraction rules, and sign-off's SS, TT and FF SPEFs
+       of both levels are the same file byte for byte (59,327,877 bytes at the slice, 187,737,929
+       at the top, build of 5557da9), so the ECO's one extraction is what sign-off times. The
+       differences between the router and sign-off come from the two corners loaded in one
+       session: the port budgets then count from one register chosen for both corners, where
+       sign-off takes the register nearest the mean of each. The ECO keeps its hold margin of
+       5 ps and 15 ps of setup in hand for this.
+     - ``cmp`` of ``parasitics/SS.spef`` and ``FF.spef`` in both sign-off runs of 5557da9
+   * - 18
+     - Functional mode holds ``scan_en`` at 0 and shift mode at 1, so the scan enable tree is
+       timed in no mode.
+     - high
+     - Borne out. With ``scan_en`` free in shift mode the slice failed sign-off twice: its
+       ``scan_en`` port had no buffer (the port buffer pass skips a port held constant) and
+       ``u_bind.b6_chain_q[12]/SE`` missed hold by 56.5 ps at SS and 42.4 ps at FF from the port.
+       Both shift SDCs now leave ``scan_en`` free and hold ``scan_mode`` at 1; the slice lifts the
+       case analysis before buffering its ports and repairs hold with ``scan_en`` free (f28696d).
+       Slice and top then pass slack and slews in shift mode.
+     - sign-off slack and electrical in shift mode at both levels
+   * - 19
+     - The worst setup paths run from ``axi_rdata[*]`` into ``u_range.beat_data_q[*]``, whose
+       clock comes about 65 ps earlier than the register that the port budget counts from.
+     - medium
+     - Partly borne out. The registers already stand at the east pins (x of 454 to 458 um on a die
+       459.7 um wide), and the clock reaches them 64 ps before the reference register at SS, as
+       found. But ``axi_rdata[19]`` crossed three hold buffers (224 ps at SS) and kept 52 ps of
+       hold at FF, so the margin was lost to hold padding. The ECO now trims padding on every
+       path under 40 ps of setup, not 15 (9c8cc77); on the trial build the AXI paths left the
+       worst list and setup at SS went from +19.9 to +26.5 ps. No placement region was added.
+     - sign-off setup at SS, ``runs/closure.rst``
+   * - 20
+     - Several README figures had no record behind them (flat +179.1 and +19.8 ps, the slice's
+       +54.2 and +9.0 ps, the bench figures at 159d3ac, 217,555 cells against 217,839, and two
+       commits named for utilization).
+     - low
+     - Borne out. Every figure of the README, the run table and ``runs/signoff.csv`` now comes
+       from the run recorded in ``runs/closure.rst``, each naming that commit. The figures that
+       rest on the fakeram and fakeregfile models are marked.
+     - ``runs/closure.rst``
+   * - 21
+     - The README said that both levels give SIGNOFF PASS, though the passes came from separate
+       builds and ``make signoff`` could not pass while the utilization check failed.
+     - low
+     - Borne out. The README now opens with the state of one ``make signoff`` from an empty build
+       folder, and says plainly what keeps the design from being signed off.
+     - ``runs/closure.rst``

@@ -45,19 +45,33 @@ inverted output, and synthesis keeps register polarity) and each entry has two 4
 comparators. ``N_ENTRIES`` is therefore 192, the smallest accepted value. The design still comes
 out above the plan:
 
-=============  ============  ===========================  =============================
-Level          Planned       Synthesized                  Placed
-=============  ============  ===========================  =============================
-``srt_slice``  24,000        23,996                       25,768 (repair buffers, ties)
-``srt``        14,000        25,871                       42,801 (15,635 repair buffers)
-Block          206,000       217,839                      not summed before routing
-=============  ============  ===========================  =============================
+=============  ========  ===========  ========  ========
+Level          Planned   Synthesized  Placed    Routed
+=============  ========  ===========  ========  ========
+``srt_slice``  24,000    23,996       26,060    29,167
+``srt``        14,000    25,587       40,882    51,734
+Block          206,000   217,555      249,362   285,070
+=============  ========  ===========  ========  ========
+
+The counts leave out fill, tap and decap cells and the macros, and the block is eight slices plus
+the top. They come from ``make cell-counts`` in the ``make signoff`` run of 5cdab3f
+(runs/closure.rst), placed after detailed placement and routed on the final database.
 
 The top is larger than planned because its notice FIFOs, burst table and the relay registers
 beside each slice hold about 10,000 of its 13,400 flops, against the 3,100 named flops that the
 planned 14,000 cells assumed. We corrected the planned size to about 218,000 cells rather than
 cut any of these, since each of them carries a rate or a timing budget that the specification
-states. The slice's figures are from commit f194980 and the top's from 449ff63 (runs/README.rst).
+states.
+
+Placement adds 15,398 cells to the top, almost all of them repeaters on the long strip nets:
+13,252 from timing repair, 1,885 from slew repair and 94 on nets over the length limit. Traced back
+to the register, port or slice pin that drives each chain, they serve the crossbar's response
+paths (4,880), the top's unnamed logic (3,806), the command lanes to the slices (1,638), the ring
+data out of the slices (1,301), the scan enable tree (846), the ``cmd_data`` inputs (810) and the
+ring's own registers (637). Scan adds no cells there, since flops are swapped for scan flops in
+place. The clock tree, repair and routing stages add the rest, among them 12,785 hold buffers,
+2,266 clock tree cells and 1,155 port buffers. In the slice, placement adds 2,989 repair buffers,
+and the later stages 1,596 hold buffers, 1,017 port buffers and 293 clock tree cells.
 
 
 Slice
@@ -448,8 +462,11 @@ Level          Outline (um)             Area (um\ :sup:`2`)
 
 The slice's outline is the least that its macros and ring pins allow, and the cells of the frozen
 RTL fill 55.3% of the area left by macros and keep-outs at the start of placement (3,832 of
-6,930 um\ :sup:`2`), short of the 56% that the specification starts from. A smaller outline
-would need a narrower RAM channel or a lower ring pin band, so this stands as an open item.
+6,930 um\ :sup:`2`), short of the 56% that the specification starts from. Five smaller outlines
+were tried at placement and global route (runs/slice_outline.rst). The best narrows the west RAM
+channel to 17.23 um, for 102.114 by 113.400 um and 56.04%, and passes the slice's sign-off, but the
+top built on it failed slews and left its hold buffers at 9.95% of its cell area, so the frozen
+outline stands and this remains an open item.
 Later RTL changes need a reason from a report, a review or a failing test.
 
 Die
@@ -605,7 +622,10 @@ Scan
 ====
 
 Every flop is on a scan chain of its own clock domain, and every clock gate's test enable is
-``scan_mode``. In shift mode both clocks run at 10 ns with ``scan_en`` high.
+``scan_mode``. In shift mode both clocks run at 10 ns with ``scan_mode`` held high and ``scan_en``
+left free, so that the enable's tree is timed from its port and its hold is repaired at both
+levels. With ``scan_en`` held high, as first planned, its paths were timed in no mode, and the
+slice's enable port had no buffer.
 
 .. list-table::
    :header-rows: 1

@@ -28,6 +28,9 @@ top, clean checkout    a418c80   sign-off FAIL   +17.6 (s)  0       +5.6   0    
 top, same build        e4c29ac   sign-off PASS   +17.6 (s)  0       +5.6   0         0    50,684
 top, leaf flavours     444dba3   sign-off PASS   +19.9 (s)  0       +8.2   0         0    51,888
 bench workload         ae92316   RTL simulation  n/a        n/a     n/a    n/a       n/a  n/a
+both levels, clean     5557da9   make signoff    +19.9 (s)  0       +8.2   0         0    51,888
+slice outline C        trial     top timing      +39.1 (s)  0       +3.7   0         n/a  58,199
+both levels, clean     5cdab3f   make signoff    +33.2 (s)  0       +5.1   0         0    51,734
 =====================  ========  ==============  =========  ======  =====  ========  ===  ==============
 
 Records
@@ -43,4 +46,8 @@ tree, routing, ring input path and static drop; ``top_grid.rst`` the power grid'
 estimates, and ``top_route3.rst`` the route on the slice's own abstract and the ECO stages.
 ``top_ir_clock.rst`` covers the wider slice stripes for the top's drop, the clock balance and
 leaf trims and the leaf flavour balance on the routed top, and the whole sign-off runs of clean checkouts; the DRC
-column of the two clean-checkout rows counts failed rules, not markers. ``top_routed.png`` and ``top_routed_power.png`` are the layout of 444dba3, ``slice_routed.png`` that of 8145f4d.
+column of the two clean-checkout rows counts failed rules, not markers. ``top_routed.png``, ``top_routed_power.png`` and ``slice_routed.png`` are the layout of the
+``make signoff`` run of 5cdab3f.
+
+``closure.rst`` holds the two runs of ``make signoff`` from an empty build folder and the trials
+between them, and ``slice_outline.rst`` the attempts at a smaller slice outline.
