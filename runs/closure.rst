@@ -108,4 +108,13 @@ check, so this was first seen here. Why the routed tree parts from the global ro
 27 ps has not been analysed.
 
 The hand-off views were then built from this build with ``make handoff`` (21 files, manifest at
-commit 5cdab3f) and timed flat with ``make check-handoff-flat``: HANDOFF_RESULT
+commit 5cdab3f) and timed flat with ``make check-handoff-flat``. In all four runs the delivered
+flat netlist, SPEF and SDC gave sign-off's flat slacks to 0.01 ps::
+
+    PASS handoff flat setup func slow: worst slack 36.81 ps, sign-off flat timing 36.81 ps, within 1 ps
+    PASS handoff flat hold func fast: worst slack 6.80 ps, sign-off flat timing 6.80 ps, within 1 ps
+    PASS handoff flat hold shift fast: worst slack 10.81 ps, sign-off flat timing 10.81 ps, within 1 ps
+
+The bad-input targets of the new checks (``check-port-budgets-bad``, ``check-handoff-flat-bad``,
+``check-handoff-lef-bad``) were run on the build of 5557da9 while the checks were written, and
+each failed its bad input as required; they were not run again on this build.
