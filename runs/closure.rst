@@ -115,6 +115,7 @@ flat netlist, SPEF and SDC gave sign-off's flat slacks to 0.01 ps::
     PASS handoff flat hold func fast: worst slack 6.80 ps, sign-off flat timing 6.80 ps, within 1 ps
     PASS handoff flat hold shift fast: worst slack 10.81 ps, sign-off flat timing 10.81 ps, within 1 ps
 
-The bad-input targets of the new checks (``check-port-budgets-bad``, ``check-handoff-flat-bad``,
-``check-handoff-lef-bad``) were run on the build of 5557da9 while the checks were written, and
-each failed its bad input as required; they were not run again on this build.
+The bad-input targets of the new checks were run by hand on the build of 5557da9 while the
+checks were written. On this build ``make check-port-budgets-bad`` and
+``make check-handoff-flat-bad`` were run again, and each failed its bad input as required;
+``check-handoff-lef-bad`` was not run again.
