@@ -21,68 +21,10 @@ foreach file [list $top.v $top.spef $slice.v $slice.spef $sdc] {
   }
 }
 
-# Kit views of the corner, one file a group and flavour, the older where the
-# kit ships two. The macros have a typical view only, derated in the SDC.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set tag [dict get {slow SS fast FF} $corner]
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO OA SIMPLE INVBUF SEQ} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
-  }
-}
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
-
-# Both levels, linked into one design
-read_verilog $top.v
-read_verilog $slice.v
-link_design srt
-set slices [get_cells -filter "ref_name == srt_slice" *]
-if {[llength $slices] != 8} {
-  fail "the top holds [llength $slices] slices, not 8"
-}
-
-# Parasitics of the top, then of each slice copy under its instance
-read_spef $top.spef
-foreach inst $slices {
-  read_spef -path [get_full_name $inst] $slice.spef
-}
-
-proc leaf_loads {net} {
-  set loads {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    if {![get_property $pin is_hierarchical]} {
-      lappend loads $pin
-    }
-  }
-  return $loads
-}
-
-# Drivers left without parasitics, but for those on nets that reach no load,
-# which extraction leaves out
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-  fail "the parasitic annotation report could not be read"
-}
-set unannotated 0
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {![llength $pin]} {
-    incr unannotated
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] && [llength [leaf_loads $net]]} {
-    incr unannotated
-  }
-}
+source [file join [file dirname [info script]] flat_design.tcl]
+read_kit_corner [dict get {slow SS fast FF} $corner]
+set slices [read_both_levels $top $slice]
+set unannotated [unannotated_drivers]
 
 # Constraints with the tree built, so that the port budgets count from the
 # mean clock arrival as at sign-off
@@ -139,8 +81,8 @@ if {$mode eq "func"} {
     puts $table "flop\t[get_full_name $pin]\t[join $times \t]"
   }
   foreach inst $slices {
-    foreach pin [leaf_loads [get_nets [get_full_name $inst]/clk]] {
-      if {[string match [get_full_name $inst]/* [get_full_name $pin]]} {
+    foreach pin [leaf_loads [get_nets $inst/clk]] {
+      if {[string match $inst/* [get_full_name $pin]]} {
         set times [arrival $pin]
         if {![llength $times]} {
           fail "no clock arrival at [get_full_name $pin]"

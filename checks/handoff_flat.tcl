@@ -64,14 +64,8 @@ foreach check {setup hold} {
 }
 
 # Kit views of the corner, chosen as the sign-off run's flat timing chooses them
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO OA SIMPLE INVBUF SEQ} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
-  }
-}
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+source [file join [file dirname [info script]] flat_design.tcl]
+read_kit_corner $tag
 
 read_verilog $netlist
 link_design srt
@@ -98,40 +92,7 @@ if {$unread} {
   fail "$unread names of $spef are not in the netlist"
 }
 
-proc leaf_loads {net} {
-  set loads {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    if {![get_property $pin is_hierarchical]} {
-      lappend loads $pin
-    }
-  }
-  return $loads
-}
-
-# Drivers left without parasitics, but for those on nets that reach no load
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-  fail "the parasitic annotation report could not be read"
-}
-set unannotated 0
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {![llength $pin]} {
-    incr unannotated
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] && [llength [leaf_loads $net]]} {
-    incr unannotated
-  }
-}
+set unannotated [unannotated_drivers]
 
 set ::clock_tree_built 1
 read_sdc $sdc

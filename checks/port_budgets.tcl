@@ -238,26 +238,9 @@ if {[lsort [dict get $slice_constraints derates]] ne [lsort [dict get $top_const
 }
 
 # Both levels, linked into one design
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set tag [dict get {slow SS fast FF} $corner]
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO OA SIMPLE INVBUF SEQ} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
-  }
-}
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_verilog $top.v
-read_verilog $slice.v
-link_design srt
-set slices [lsort -dictionary [lmap inst [get_cells -filter "ref_name == srt_slice" *] {get_full_name $inst}]]
-if {[llength $slices] != 8} {
-  fail "the top holds [llength $slices] slices, not 8"
-}
-read_spef $top.spef
-foreach inst $slices {
-  read_spef -path $inst $slice.spef
-}
+source [file join [file dirname [info script]] flat_design.tcl]
+read_kit_corner [dict get {slow SS fast FF} $corner]
+set slices [read_both_levels $top $slice]
 set ::clock_tree_built 1
 read_sdc $top_sdc
 set_propagated_clock [all_clocks]
