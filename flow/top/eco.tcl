@@ -102,20 +102,33 @@ proc stronger_cell {cell} {
 # and the routed trunk can reach one branch's taps later than the other's:
 # on the layout of the port buffer change after 2d6bdd6 the west taps saw
 # the clock 22 ps after the east ones at SS, on a jogged route of the split
-# net, against the specification's 20 ps. Branch and tap buffers change
-# threshold flavour (L, R, SL), which keeps their footprint and pins and so
-# their routes, one change at a time while the worst spread over both
-# corners falls by more than 0.2 ps.
+# net, against the specification's 20 ps. On the layout of 5cdab3f the east
+# branch net took 82 um more wire than the west one (278 against 196 um),
+# jogging on M6 and M7 through the top's clock and signal wires between x
+# 286 and 345 um, and its inner taps (u_slice1, u_slice6) saw the clock 27
+# ps after the west taps and 33 ps after the outer east ones. Branch and tap
+# buffers change threshold flavour (L, R, SL), which keeps their footprint
+# and pins and so their routes, one change at a time. A change is taken
+# where it lowers the worst spread over both corners by more than 0.2 ps,
+# or keeps that spread and brings the taps closer to their mean by more
+# than 0.5 ps in sum: the mirrored taps come late or early in pairs, and
+# the spread falls only once both have moved (on the layout of 5cdab3f
+# the first rule alone stopped at 33.2 ps).
 proc tap_spread {} {
   set worst 0.0
+  set deviation 0.0
   foreach corner {slow fast} {
     set taps [lmap pin [get_pins u_slice*/clk] {
       lassign [clock_arrival $pin $corner] early late
       expr {($early + $late) / 2.0}
     }]
     set worst [expr {max($worst, [tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps])}]
+    set mean [expr {[tcl::mathop::+ {*}$taps] / [llength $taps]}]
+    foreach tap $taps {
+      set deviation [expr {$deviation + abs($tap - $mean)}]
+    }
   }
-  return $worst
+  return [list $worst $deviation]
 }
 proc swap_flavour {name cell} {
   set inst [[ord::get_db_block] findInst $name]
@@ -128,11 +141,12 @@ if {$eco_balance} {
     get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
   }]]
   unset_dont_touch [get_cells $trunk_taps]
-  set spread [tap_spread]
-  puts [format "eco: tap spread %.1f ps" $spread]
+  lassign [tap_spread] spread deviation
+  puts [format "eco: tap spread %.1f ps, deviation from the mean %.1f ps in sum" $spread $deviation]
   while 1 {
     set best ""
-    set best_spread [expr {$spread - 0.2}]
+    set best_spread $spread
+    set best_deviation $deviation
     foreach name $trunk_taps {
       set cell [get_property [get_cells $name] ref_name]
       if {![regexp {^(.*)_ASAP7_75t_(\w+)$} $cell -> base flavour]} {
@@ -143,11 +157,13 @@ if {$eco_balance} {
           continue
         }
         swap_flavour $name ${base}_ASAP7_75t_$other
-        set trial [tap_spread]
+        lassign [tap_spread] trial trial_deviation
         swap_flavour $name $cell
-        if {$trial < $best_spread} {
+        if {$trial < $best_spread - 0.2
+            || ($trial <= $best_spread + 0.05 && $trial_deviation < $best_deviation - 0.5)} {
           set best [list $name ${base}_ASAP7_75t_$other]
           set best_spread $trial
+          set best_deviation $trial_deviation
         }
       }
     }
@@ -155,8 +171,8 @@ if {$eco_balance} {
       break
     }
     swap_flavour {*}$best
-    set spread [tap_spread]
-    puts [format "eco: tap balance: %s to %s, spread %.1f ps" {*}$best $spread]
+    lassign [tap_spread] spread deviation
+    puts [format "eco: tap balance: %s to %s, spread %.1f ps, deviation %.1f ps" {*}$best $spread $deviation]
   }
   set_dont_touch [get_cells $trunk_taps]
 }
