@@ -3,14 +3,34 @@
 # Port budgets (ps from the mean clock at the slice's registers), one set for
 # all eight placements. Each figure is the time taken outside the slice. The
 # responses run farthest, through the merge of all eight slices, so they get
-# more outside. Every port may change 20 ps before the clock (the earliest
-# neighbour on another tap) and must hold 20 ps after it.
+# more outside. Every input may change 20 ps before the clock (the earliest
+# neighbour on another tap).
+#
+# Output hold. The top's capture, relay and ring registers hang on the top's
+# own tree, not on a slice tap, and take their clock later than the slice's
+# reference. In the flat timing of the layout of 5cdab3f at FF, over all
+# eight placements, the outside part of an output's hold path came to as
+# little as -43.4 ps on the allocation notices (alloc_handle[8] of u_slice7),
+# -37.5 ps on the responses, -30.1 ps on the bind lane and -28.2 ps on the
+# ring. Each group must hold that long after the clock and about 7 ps more.
+# The responses keep the least margin, since they also have the least time
+# inside the slice at SS.
+#
+# Response setup. The responses' outside budget was 650 ps, from an
+# estimate of the merge of eight slices into the port registers; the same
+# flat timing of 5cdab3f at SS measured at most 527.7 ps outside (u_slice1's
+# responses), so 600 ps keeps 72 ps of that and gives the slice 284 ps
+# inside, which the response registers' hold buffers need.
 set period 909
 set input_max 500
 set output_max 500
-set response_max 650
+set response_max 600
 set input_min -20
 set output_min -20
+set alloc_hold -50
+set response_hold -45
+set bind_hold -37
+set ring_hold -35
 
 # Clock
 create_clock -name clk -period $period [get_ports clk]
@@ -51,14 +71,14 @@ set_input_delay {*}$outside -max $input_max $bind_inputs
 set_input_delay {*}$outside -min $input_min $bind_inputs
 set bind_outputs [get_ports {bind_credit bind_done_valid bind_done_epoch[*]}]
 set_output_delay {*}$outside -max $output_max $bind_outputs
-set_output_delay {*}$outside -min $output_min $bind_outputs
+set_output_delay {*}$outside -min $bind_hold $bind_outputs
 
 # Allocation notices
 set_input_delay {*}$outside -max $input_max [get_ports alloc_credit]
 set_input_delay {*}$outside -min $input_min [get_ports alloc_credit]
 set alloc_outputs [get_ports {alloc_valid alloc_row[*] alloc_entry[*] alloc_handle[*]}]
 set_output_delay {*}$outside -max $output_max $alloc_outputs
-set_output_delay {*}$outside -min $output_min $alloc_outputs
+set_output_delay {*}$outside -min $alloc_hold $alloc_outputs
 
 # Lookups and responses
 set lookup_inputs [get_ports {lk_valid lk_row[*] lk_epoch[*] lk_port lk_tag[*]}]
@@ -66,9 +86,9 @@ set_input_delay {*}$outside -max $input_max $lookup_inputs
 set_input_delay {*}$outside -min $input_min $lookup_inputs
 set response_outputs [get_ports {rsp_valid rsp_port rsp_tag[*] rsp_status[*] rsp_data[*]}]
 set_output_delay {*}$outside -max $response_max $response_outputs
-set_output_delay {*}$outside -min $output_min $response_outputs
+set_output_delay {*}$outside -min $response_hold $response_outputs
 set_output_delay {*}$outside -max $output_max [get_ports rsp_fill_done]
-set_output_delay {*}$outside -min $output_min [get_ports rsp_fill_done]
+set_output_delay {*}$outside -min $response_hold [get_ports rsp_fill_done]
 
 # Epoch drain
 set drain_inputs [get_ports {drain_valid drain_epoch[*]}]
@@ -81,7 +101,7 @@ set_input_delay {*}$outside -max $input_max $ring_inputs
 set_input_delay {*}$outside -min $input_min $ring_inputs
 set ring_outputs [get_ports {ring_out_valid ring_out_slice[*] ring_out_entry[*] ring_out_row[*] ring_out_error ring_out_data[*]}]
 set_output_delay {*}$outside -max $output_max $ring_outputs
-set_output_delay {*}$outside -min $output_min $ring_outputs
+set_output_delay {*}$outside -min $ring_hold $ring_outputs
 
 # Scan
 set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]

@@ -674,9 +674,11 @@ pin to register.
 Slice to top. The same wire into a relay register needs about 280 + 14 + 25 (setup) + 35 = 354 ps,
 so the outputs are budgeted at 500 ps too, and the slice has 384 ps from its register to the pin.
 The response bus is the exception. It runs from up to 450 um away into the port output register
-through the OR merge, about 510 + 45 + 28 + 25 + 35 = 643 ps, so ``rsp_*`` is budgeted at 650 ps
-and the slice must bring it out within 234 ps, with the response register within about 100 um of
-its pins.
+through the OR merge, estimated at about 510 + 45 + 28 + 25 + 35 = 643 ps, so ``rsp_*`` was first
+budgeted at 650 ps, leaving the slice 234 ps. The flat timing of the layout of 5cdab3f at SS
+measured at most 527.7 ps outside a slice on the responses (port budget check, ``u_slice1``), and
+the budget is now 600 ps, which keeps 72 ps of that and gives the slice 284 ps from its response
+register to the pin, room that the response outputs' hold budget (below) needs.
 
 Ring. A hop is register to ``ring_out`` pin, the channel, and ``ring_in`` pin to register. With the
 budgets above, the upstream slice spends at most 384 ps and the downstream one at most 384 ps, and
@@ -686,10 +688,23 @@ lie within about 130 um of the ring pins they serve, inside the top-to-slice bud
 
 Hold. The earliest arrival at any slice input is the fastest upstream register at FF (about 15 ps
 of clock to output), almost no wire across a 10 um channel, and a clock that is early by up to the
-35 ps offset. Every slice output must not change earlier than 20 ps after the mean clock, and the
-ring input is budgeted for the earliest arrival of all eight placements: 20 ps before the mean
-clock. The slice therefore repairs hold on its own input paths to cover the 20 ps, its hold
-uncertainty of 8 ps and the capturing flop's hold time.
+35 ps offset. Every slice input is budgeted for the earliest arrival of all eight placements: it
+may change 20 ps before the mean clock, and the slice repairs hold on its input paths to cover
+that, its hold uncertainty of 8 ps and the capturing flop's hold time.
+
+The outputs' hold budgets come from the arrivals measured at the top's boundary registers, not
+from the offset between two taps. The capture, relay, crossing and injection registers hang on
+the top's own tree, which reaches them later than a slice's tap reaches the slice's registers. The
+port budget check (checks/port_budgets.tcl) took the outside part of every output's hold path in
+the flat timing of the layout of 5cdab3f at FF, over all eight placements: as little as -43.4 ps
+on the allocation notices (``alloc_handle[8]`` of ``u_slice7``), -37.5 ps on the responses,
+-30.1 ps on the bind lane and -28.2 ps on the ring, against the old budget of -20 ps for all. Each
+group now must hold about 7 ps longer than its worst: 50 ps for the notices, 45 for the
+responses, 37 for the bind lane and 35 for the ring. The responses keep the least margin, since
+they also have the least time inside the slice at SS. Every port buffer of the slice is a BUFx2,
+the slew and setup repairs leave the hold buffers (HB1xp67 to HB4xp67) to hold repair, and hold
+repair keeps the buffers that drive output ports: with the larger budgets, setup repair's sizing
+had made some response port buffers HB1xp67, which drove the port load at 121 ps of slew.
 
 .. list-table::
    :header-rows: 1
@@ -711,29 +726,45 @@ uncertainty of 8 ps and the capturing flop's hold time.
      - in
      - 500
      - -20
-   * - ``bind_credit``, ``bind_done_*``, ``alloc_*`` outputs, ``rsp_fill_done``
+   * - ``bind_credit``, ``bind_done_*``
      - out
      - 500
-     - -20
+     - -37
+   * - ``alloc_*`` outputs
+     - out
+     - 500
+     - -50
+   * - ``rsp_fill_done``
+     - out
+     - 500
+     - -45
    * - ``rsp_valid``, ``rsp_port``, ``rsp_tag``, ``rsp_status``, ``rsp_data``
      - out
-     - 650
-     - -20
+     - 600
+     - -45
    * - ``ring_out_*``
+     - out
+     - 500
+     - -35
+   * - ``scan_out`` (functional constraints)
      - out
      - 500
      - -20
    * - ``scan_in``, ``scan_en``, ``scan_mode`` (shift mode)
      - in
      - 4,000 (40% of 10 ns)
-     - 0
+     - -20
    * - ``scan_out`` (shift mode)
      - out
      - 4,000 (40% of 10 ns)
-     - 0
+     - -20
+   * - functional outputs (shift mode)
+     - out
+     - 4,000 (40% of 10 ns)
+     - as in the functional constraints
 
-An output's minimum of -20 ps is the SDC's ``set_output_delay -min -0.020``, which asks that the
-output does not change before 20 ps after the clock. An input's minimum of -20 ps says that it can
+An output's minimum of -50 ps is the SDC's ``set_output_delay -min -50`` (ps), which asks that the
+output does not change before 50 ps after the clock. An input's minimum of -20 ps says that it can
 change 20 ps before the clock. ``rst_n`` is registered at the slice pin and its tree gets the whole
 next cycle. ``slice_id`` is a constant strap and keeps the ordinary budget, so it needs no
 exception.

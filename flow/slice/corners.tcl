@@ -44,11 +44,49 @@ proc check_constrained {} {
   }
 }
 
+# Slew and setup repair without the hold buffers. HB1xp67 to HB4xp67 are
+# delay cells, but the repairs count them as buffers: setup repair's sizing
+# of every cell for slack and area took the port buffers down to HB1xp67,
+# which then drove the 5 fF port load at 121 ps of slew and 79 ps at SS,
+# and the response outputs missed setup by 9 ps after routing. Only hold
+# repair uses them.
+proc without_hold_cells {args} {
+  set hold_cells [get_lib_cells -quiet {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  if {![llength $hold_cells]} {
+    error "no hold buffer cells are loaded"
+  }
+  set_dont_use $hold_cells
+  try {
+    uplevel 1 $args
+  } finally {
+    unset_dont_use $hold_cells
+  }
+}
+
 # Hold repair with the scan enable free and test mode low. The scan enable
 # has the same minimum budget in both modes, and its case analysis would
 # hide the paths from its port into the scan flops that shift mode times.
+#
+# The buffers that drive output ports keep their cells, so that hold repair
+# delays the paths ahead of them and never leaves a weak delay cell on the
+# port load (the clock tree stage gives every port a BUFx2).
 proc scan_enable_hold_repair {margin} {
+  set port_buffers {}
+  foreach port [get_ports -quiet -filter "direction == output"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend port_buffers $cell
+      }
+    }
+  }
+  if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+  }
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $margin
   set_case_analysis 0 [get_ports scan_en]
+  if {[llength $port_buffers]} {
+    unset_dont_touch $port_buffers
+  }
 }

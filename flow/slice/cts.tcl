@@ -21,10 +21,15 @@ set_wire_rc -clock -layer M5
 # an input held constant, and the constant hides the slews that shift mode
 # sees (on routed wires one leaf of the scan enable read 16 ps in the
 # router's timer and 309 ps at sign-off, against a limit of 320 ps).
+# The port buffers are BUFx2. Left to choose, buffer_ports took the hold
+# buffer HB1xp67 for some outputs once the outputs' hold budgets grew to 35
+# to 50 ps, and on the response outputs it then drove the 5 fF port load at
+# 125 ps of slew and 78 ps at SS, which missed setup by up to 16 ps after
+# routing (234 ps inside the slice).
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
-buffer_ports
-repair_design -slew_margin 10
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+without_hold_cells repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 
@@ -131,8 +136,8 @@ foreach corner {slow fast} {
 # wires to come, since extraction and the flat run read it a little worse.
 set setup_margin 15
 set hold_margin 10
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+without_hold_cells repair_design
+without_hold_cells repair_timing -setup -setup_margin $setup_margin
 scan_enable_hold_repair $hold_margin
 detailed_placement
 check_placement

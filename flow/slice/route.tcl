@@ -60,9 +60,9 @@ stage_reports global_route [dict create overflow $overflow]
 set setup_margin 10
 set hold_margin 5
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10
+without_hold_cells repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin $setup_margin
+without_hold_cells repair_timing -setup -setup_margin $setup_margin
 scan_enable_hold_repair $hold_margin
 
 # Hold repair adds its buffers after the slew repair, and one of the weak
@@ -70,7 +70,7 @@ scan_enable_hold_repair $hold_margin
 # routes' estimate had put it under 0.288, so slews are repaired once more
 # with a quarter of the limit in hand.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 25
+without_hold_cells repair_design -slew_margin 25
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 set overflow [route_globally]
