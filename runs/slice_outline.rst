@@ -325,3 +325,28 @@ repair on top of that would leave almost no room. Why the narrower die asks for 
 was not analysed. The utilization row stays pending with C's
 56.04% as the best figure, limited at the top by hold buffering and slews rather than by the
 slice.
+
+C with the slices' output hold budgets
+--------------------------------------
+
+Once the slice outputs' hold budgets were derived from the measured arrivals (35 to 50 ps in
+place of 20), C was tried again, since the top's hold buffers, which had limited it, were
+expected to fall. The trial applied C's patch to an early form of that change (the hold budgets, with hold repair
+keeping 20 ps of setup slack, before the port buffers were fixed to BUFx2 and the response budget
+moved to 600 ps),
+built both levels on six threads and judged them from the router's figures only:
+
+====================================  ======================  =======================
+Trial build                           Slice, routed (r)       Top after the ECO (r)
+====================================  ======================  =======================
+C, new hold budgets                   setup +9.1, hold +3.7   setup -33.9, hold +5.1,
+                                                              hold buffers 9.91%,
+                                                              58,524 cells
+Old outline, same change              setup -1.9, hold -5.7   setup +2.7, hold +6.4,
+                                                              hold buffers 9.05%
+====================================  ======================  =======================
+
+On C the top's worst setup path ran inside its crossbar merge
+(``u_xbar.capture_select_q[15]`` to ``u_xbar.g_merge[1].data_n_q[113]``), not across a slice
+port, and its hold buffers stayed at 9.91%. The narrower die, not the slices' budgets, limits C,
+and it stays not adopted; the sign-off command was not run on this trial.
