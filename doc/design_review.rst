@@ -162,7 +162,8 @@ Findings on the frozen layout
 
 Six possible faults were raised from the files of 02bf400, before any run was made for them. Each
 was then tried on the build of 5557da9 (the first build from an empty folder) or on trial builds
-beside it, and rows 16 to 21 give what the runs showed. A finding that a run did not bear out is
+beside it, and rows 16 to 21 give what the runs showed. Rows 22 to 24 were found while closing the
+third run (runs/closure.rst). A finding that a run did not bear out is
 marked so, and the design was left alone there.
 
 .. list-table::
@@ -188,8 +189,12 @@ marked so, and the design was left alone there.
        up to 40 ps after the reference, and ``alloc_handle`` out of ``u_slice7`` asks for 40.2 ps
        against the 20 ps that the budget allows (216 port instances in all, build of 5557da9).
        Flat hold meets by 35 to 65 ps, on the slices' own surplus and, for ``rsp_*``, on the top's
-       hold buffers. The fix, output budgets derived from the measured arrivals (about -45 ps),
-       changes the slice's constraints and so every stage of both levels; it is pending.
+       hold buffers. Fixed in part: the outputs' budgets now come from the arrivals measured in
+       the flat timing of 5cdab3f (worst -43.4 ps), with about 7 ps of margin (-50, -45, -37 and
+       -35 ps by group, 3084671), and the top's hold buffers fell from 9.55% to 8.83%. On the new
+       build the top's tree reached the response capture registers up to 13 ps later than
+       before, and the responses miss their -45 ps in four placements (worst -50.6 ps,
+       ``rsp_data[215]`` of ``u_slice0``, runs/closure.rst, third run); the row stays pending.
      - ``make check-port-budgets``
    * - 17
      - The top's ECO reads one SPEF for the slow and the fast corner, while sign-off times slow
@@ -223,7 +228,9 @@ marked so, and the design was left alone there.
        found. But ``axi_rdata[19]`` crossed three hold buffers (224 ps at SS) and kept 52 ps of
        hold at FF, so the margin was lost to hold padding. The ECO now trims padding on every
        path under 40 ps of setup, not 15 (9c8cc77); on the trial build the AXI paths left the
-       worst list and setup at SS went from +19.9 to +26.5 ps. No placement region was added.
+       worst list and setup at SS went from +19.9 to +26.5 ps. No placement region was added. On
+       the build with the new slice budgets (third run) the AXI paths are the worst again, at
+       +12.6 ps (``axi_rdata[174]`` into ``u_range.beat_data_q[174]``), still met.
      - sign-off setup at SS, ``runs/closure.rst``
    * - 20
      - Several README figures had no record behind them (flat +179.1 and +19.8 ps, the slice's
@@ -241,3 +248,27 @@ marked so, and the design was left alone there.
      - Borne out. The README now opens with the state of one ``make signoff`` from an empty build
        folder, and says plainly what keeps the design from being signed off.
      - ``runs/closure.rst``
+   * - 22
+     - The ECO's tap balance changes one buffer's flavour at a time while the tap spread falls;
+       taps that come late in mirrored pairs can't be mended that way.
+     - medium
+     - Found on the second run's layout, where the balance stopped at 33.2 ps against 20 on an
+       east branch that the router had detoured. The balance also takes changes that keep the
+       spread and bring the taps closer to their mean (87da06e); the third run's tap spread is
+       9.3 ps at SS. The detour itself, in the congested east half of the strip, is not removed.
+     - own clock tree check, third run
+   * - 23
+     - The port buffers were left to the port buffer pass and to setup repair's sizing of every
+       cell, which may pick the hold buffers HB1xp67 to HB4xp67 as buffers.
+     - medium
+     - Borne out once the output hold budgets grew: response port buffers became HB1xp67, drove
+       the port load at 121 to 125 ps of slew and missed slice setup by up to 16 ps after routing.
+       Port buffers are BUFx2, and only hold repair uses the hold buffers (3084671).
+     - router's route reports of the trial slices, runs/closure.rst
+   * - 24
+     - The slice's sign-off configuration kept the old port budgets (650 ps outside for the
+       responses, -20 ps on every output) after the constraints changed.
+     - low
+     - Borne out: the sign-off command's SDC check failed the responses' 600 ps against the
+       configured 650. The configuration now gives each output group its budget (ea9017a).
+     - sign-off ``sdc`` check of the slice

@@ -11,9 +11,9 @@ interface description (Polonaise-SRT interface), and the floorplan, clocking and
 in the specification (Polonaise-SRT specification).
 
 Every figure that a run produced is kept in the tables `Figures`_ and `Open items`_, each with the
-commit and the run that gave it. They come from one ``make signoff`` from an empty build folder at
-5cdab3f (runs/closure.rst), which gave SIGNOFF PASS at both levels and missed three own checks, so
-the block is not signed off.
+commit and the run that gave it. They come from the release run of 1.0, one ``make signoff`` from
+an empty build folder at 4772598 (runs/closure.rst, doc/release.rst), which gave SIGNOFF PASS at
+both levels and missed two own checks, so the block is not signed off in full.
 
 
 Outline and pins
@@ -256,8 +256,8 @@ Every flop is on a chain of its own clock domain, and ``scan_mode`` opens the te
 clock gate. The chains are stitched by location after a first placement, so their order belongs to
 each build. A scan flop has only an inverted output, so a chain inverts at every flop.
 ``make check-scan-shift`` prints the length and inversion of every chain of the build that it
-reads, into ``build/checks/scan/chains.log``. The lengths below are those of the build of
-5cdab3f, where chains 33, 35, 37 and 38 invert from end to end.
+reads, into ``build/checks/scan/chains.log``. The lengths below are those of the release run of
+4772598, where chains 33, 35, 37 and 38 invert from end to end.
 
 .. list-table::
    :header-rows: 1
@@ -406,80 +406,80 @@ Figures
      - Commit, run
    * - Setup slack at SS, top
      - 0 ps
-     - +33.2 ps
-     - 5cdab3f, make signoff, top sign-off
+     - +12.6 ps (``axi_rdata[174]`` into ``u_range.beat_data_q[174]``)
+     - 4772598, release run, top sign-off
    * - Hold slack at FF, top
      - 0 ps
-     - +5.1 ps
-     - 5cdab3f, make signoff, top sign-off
+     - +2.0 ps (shift mode, ``scan_en`` into the command lanes)
+     - 4772598, release run, top sign-off
    * - Setup slack at SS, slice
      - 0 ps
-     - +29.8 ps
-     - 5cdab3f, make signoff, slice sign-off
+     - +20.1 ps
+     - 4772598, release run, slice sign-off
    * - Hold slack at FF, slice
      - 0 ps
-     - +9.1 ps
-     - 5cdab3f, make signoff, slice sign-off
+     - +1.9 ps (into ``u_desc_ram2``, on the RAM model)
+     - 4772598, release run, slice sign-off
    * - Flat timing, functional mode
      - 0 ps
-     - setup +36.8 ps at SS and +182.9 ps at FF, hold +27.7 ps at SS and +6.8 ps at FF
-     - 5cdab3f, make signoff, flat timing check
+     - setup +10.3 ps at SS and +196.9 ps at FF, hold +22.0 ps at SS and +2.5 ps at FF
+     - 4772598, release run, flat timing check
    * - Flat timing, shift mode
      - 0 ps
-     - setup met, hold +28.7 ps at SS and +10.8 ps at FF
-     - 5cdab3f, make signoff, flat timing check
+     - setup met, hold +22.0 ps at SS and +8.0 ps at FF
+     - 4772598, release run, flat timing check
    * - Insertion delay, ``clk`` pin to latest flop
      - 600 ps
-     - 521.0 ps at SS, 349.7 ps at FF
-     - 5cdab3f, make signoff, clock tree check
+     - 526.6 ps at SS, 351.7 ps at FF
+     - 4772598, release run, clock tree check
    * - Tap arrival spread over the eight slices
      - 20 ps
-     - 35.9 ps at SS, 33.0 ps at FF (missed, `Open items`_)
-     - 5cdab3f, make signoff, clock tree check
+     - 9.3 ps at SS, 3.6 ps at FF
+     - 4772598, release run, clock tree check
    * - Skew at flops, both levels, 5% OCV in full
      - 100 ps
-     - 113.1 ps at SS (missed), 85.3 ps at FF
-     - 5cdab3f, make signoff, clock tree check
+     - 99.1 ps at SS, 81.9 ps at FF
+     - 4772598, release run, clock tree check
    * - H-tree trunk
      - 
      - y = 136.07 um, first split at x = 229.90 um, branch points at x = 117.15 and 342.65 um
      - 4fb2784, top clock tree stage
    * - Slew at SS, top
      - 320 ps
-     - no pin over the limit
-     - 5cdab3f, make signoff, top sign-off
+     - no pin over the limit, worst 262.9 ps
+     - 4772598, release run, top sign-off
    * - Hold buffers, top's cell area
      - 10%
-     - 9.55%
-     - 5cdab3f, make signoff, hold buffer check
+     - 8.83%
+     - 4772598, release run, hold buffer check
    * - Static drop, slice
      - 1.0%
-     - 0.35% on VDD, 0.48% on VSS
-     - 5cdab3f, make signoff, slice sign-off
+     - 0.31% on VDD, 0.31% on VSS
+     - 4772598, release run, slice sign-off
    * - Static drop, top
      - 2.0%
      - 1.27% on VDD, 1.34% on VSS
-     - 5cdab3f, make signoff, top sign-off
+     - 4772598, release run, top sign-off
    * - Static drop, slice and top added
      - 3%
-     - 1.62% on VDD, 1.81% on VSS
-     - 5cdab3f, make signoff, IR split check
+     - 1.58% on VDD, 1.64% on VSS
+     - 4772598, release run, IR split check
    * - Power, whole block, each slice at its own run's figure
      - 
-     - 422.9 mW
-     - 5cdab3f, make signoff, top sign-off
+     - 422.4 mW
+     - 4772598, release run, top sign-off
    * - Power, one slice
      - 
      - 50.4 mW
-     - 5cdab3f, make signoff, slice sign-off
+     - 4772598, release run, slice sign-off
    * - Lookup latency without contention
      - 10 cycles
      - 9 cycles
-     - 5cdab3f, make signoff, top sign-off bench
+     - 4772598, release run, top sign-off bench
    * - Scan chains
      - 
      - 40 chains: 32 of 1,472 flops in the slices, 7 of 1,896 or 1,897 and one of 86 at the top
-     - 5cdab3f, make signoff, scan shift check
+     - 4772598, release run, scan shift check
 
 
 Open items
@@ -493,28 +493,25 @@ Open items
      - State
      - Commit, run
    * - Slice utilization at start
-     - 55.29% of the area that macros and keep-outs leave, against 56% (``signoff/pending``); the
-       best smaller outline is not adopted (runs/slice_outline.rst)
-     - 5cdab3f, make signoff, utilization check
+     - 55.29% of the area that macros and keep-outs leave, against 56% (``signoff/pending``); the best smaller outline is not adopted (runs/slice_outline.rst)
+     - 4772598, release run, utilization check
    * - Slice output hold budget
-     - outputs into the top's capture registers miss the -20 ps budget at FF, worst -43.4 ps; flat
-       hold meets (``signoff/pending``)
-     - 5cdab3f, make signoff, port budget check
-   * - Clock tap spread and skew
-     - 35.9 ps against 20 and 113.1 ps against 100 at SS (``signoff/pending``, runs/closure.rst)
-     - 5cdab3f, make signoff, clock tree check
+     - the responses miss their 45 ps at FF in four placements, worst -50.6 ps at ``rsp_data[215]`` of ``u_slice0``; flat hold meets (``signoff/pending``)
+     - 4772598, release run, port budget check
    * - Thin margins
-     - the top's hold at FF, flat hold at FF and the top's hold buffers (`Figures`_)
-     - 5cdab3f
+     - slice hold +1.9 ps, top hold +2.0 ps, flat hold +2.5 ps at FF, top setup +12.6 ps, skew at flops 99.1 ps against 100 (`Figures`_)
+     - 4772598, release run
+   * - H-tree east branch
+     - the router detours it through the congested east half of the strip; the ECO's tap balance mends the arrival (runs/closure.rst)
+     - 4772598, release run
    * - DRC coverage
      - the deck ran on 258 of the top's 1,288 windows and on 36 of the slice's 132
-     - 5cdab3f, both sign-off runs
+     - 4772598, release run, both sign-off runs
    * - SRAM models
      - every figure that rests on them is an estimate (`What rests on the SRAM models`_)
      - 
    * - Clock at the pin
-     - the transition at the ``clk`` pin and the mean register latency of the signed-off build are
-       not recorded, nor is the insertion delay of ``apb_clk``, which the clock checks leave out
+     - the transition at the ``clk`` pin and the mean register latency of the signed-off build are not recorded, nor is the insertion delay of ``apb_clk``, which the clock checks leave out
      - not measured
    * - Scan capture
      - capture and at-speed test are constrained in no mode
@@ -629,5 +626,5 @@ Note that every SDC sources the sign-off command's ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``, which sets the reference register of the port budgets. A timer without it
 must be given the same reference. ``make check-handoff-flat`` times the delivered flat netlist,
 SPEF and SDC in both modes at SS and FF, each in a session of its own, and compares them with the
-flat run of sign-off. On the build of 5cdab3f it agreed with sign-off's flat timing
-(runs/closure.rst).
+flat run of sign-off. On the release run of 4772598 it gave sign-off's flat slacks to 0.01 ps in
+all four runs (runs/closure.rst).

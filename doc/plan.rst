@@ -48,14 +48,14 @@ out above the plan:
 =============  ========  ===========  ========  ========
 Level          Planned   Synthesized  Placed    Routed
 =============  ========  ===========  ========  ========
-``srt_slice``  24,000    23,996       26,060    29,167
-``srt``        14,000    25,587       40,882    51,734
-Block          206,000   217,555      249,362   285,070
+``srt_slice``  24,000    23,996       25,943    29,726
+``srt``        14,000    25,587       39,795    50,941
+Block          206,000   217,555      247,339   288,749
 =============  ========  ===========  ========  ========
 
 The counts leave out fill, tap and decap cells and the macros, and the block is eight slices plus
-the top. They come from ``make cell-counts`` in the ``make signoff`` run of 5cdab3f
-(runs/closure.rst), placed after detailed placement and routed on the final database.
+the top. They come from ``make cell-counts`` in the ``make signoff`` run of 4772598, the release
+run (runs/closure.rst), placed after detailed placement and routed on the final database.
 
 The top is larger than planned because its notice FIFOs, burst table and the relay registers
 beside each slice hold about 10,000 of its 13,400 flops, against the 3,100 named flops that the
@@ -63,15 +63,16 @@ planned 14,000 cells assumed. We corrected the planned size to about 218,000 cel
 cut any of these, since each of them carries a rate or a timing budget that the specification
 states.
 
-Placement adds 15,398 cells to the top, almost all of them repeaters on the long strip nets:
-13,252 from timing repair, 1,885 from slew repair and 94 on nets over the length limit. Traced back
+Placement adds 14,243 cells to the top, almost all of them repeaters on the long strip nets:
+12,527 from timing repair, 1,564 from slew repair and 85 on nets over the length limit. Traced back
 to the register, port or slice pin that drives each chain, they serve the crossbar's response
-paths (4,880), the top's unnamed logic (3,806), the command lanes to the slices (1,638), the ring
-data out of the slices (1,301), the scan enable tree (846), the ``cmd_data`` inputs (810) and the
-ring's own registers (637). Scan adds no cells there, since flops are swapped for scan flops in
-place. The clock tree, repair and routing stages add the rest, among them 12,785 hold buffers,
-2,266 clock tree cells and 1,155 port buffers. In the slice, placement adds 2,989 repair buffers,
-and the later stages 1,596 hold buffers, 1,017 port buffers and 293 clock tree cells.
+paths (4,287), the top's unnamed logic (4,003), the ring data out of the slices (1,231), the
+command lanes to the slices (1,215), the scan enable tree (904), the ``cmd_data`` inputs (737) and
+the ring's own registers (447). Scan adds no cells there, since flops are swapped for scan flops in
+place. The clock tree, repair and routing stages add the rest, among them 12,104 hold buffers,
+about 2,000 clock tree cells and 1,198 port buffers. In the slice, placement adds 2,764 cells,
+most of them repair buffers, and the later stages 2,600 hold buffers, 1,018 port buffers and 248
+clock tree cells (build/reports/cell_groups.tsv and repeater_origins.tsv of that run).
 
 
 Slice

@@ -31,6 +31,7 @@ bench workload         ae92316   RTL simulation  n/a        n/a     n/a    n/a  
 both levels, clean     5557da9   make signoff    +19.9 (s)  0       +8.2   0         0    51,888
 slice outline C        trial     top timing      +39.1 (s)  0       +3.7   0         n/a  58,199
 both levels, clean     5cdab3f   make signoff    +33.2 (s)  0       +5.1   0         0    51,734
+release run 1.0        4772598   make signoff    +12.6 (s)  0       +2.0   0         0    50,941
 =====================  ========  ==============  =========  ======  =====  ========  ===  ==============
 
 Records
@@ -47,7 +48,7 @@ estimates, and ``top_route3.rst`` the route on the slice's own abstract and the 
 ``top_ir_clock.rst`` covers the wider slice stripes for the top's drop, the clock balance and
 leaf trims and the leaf flavour balance on the routed top, and the whole sign-off runs of clean checkouts; the DRC
 column of the two clean-checkout rows counts failed rules, not markers. ``top_routed.png``, ``top_routed_power.png`` and ``slice_routed.png`` are the layout of the
-``make signoff`` run of 5cdab3f.
+release run of 4772598 (the top's two pictures drawn by ``make top-routed-picture`` on that build).
 
-``closure.rst`` holds the two runs of ``make signoff`` from an empty build folder and the trials
-between them, and ``slice_outline.rst`` the attempts at a smaller slice outline.
+``closure.rst`` holds the three runs of ``make signoff`` from an empty build folder, the last of
+them the release run of 1.0, and the trials between them, and ``slice_outline.rst`` the attempts at a smaller slice outline.
