@@ -262,4 +262,7 @@ Both reports mark the run as a release run, with no check left out.
 size checks), whose flow figures equal the release run's; the release run's record checks compared
 it and passed. The bad-input targets of the flat timing and port budget checks were run on the
 build of 5cdab3f this session, after the flat checks were given their shared loading script, and
-failed as required; they were not run on the release build.
+failed as required; they were not run on the release build. ``make check-handoff-flat-bad``, whose
+script shares that loading too, was run on the release build after the release verdicts and failed
+as required (the fast corner timed with the slow cells); ``check-handoff-lef-bad`` was not run
+again.
