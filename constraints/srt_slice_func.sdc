@@ -6,30 +6,29 @@
 # more outside. Every input may change 20 ps before the clock (the earliest
 # neighbour on another tap).
 #
-# Output hold. The top's capture, relay and ring registers hang on the top's
-# own tree, not on a slice tap, and take their clock later than the slice's
-# reference. In the flat timing of the layout of 5cdab3f at FF, over all
-# eight placements, the outside part of an output's hold path came to as
-# little as -43.4 ps on the allocation notices (alloc_handle[8] of u_slice7),
-# -37.5 ps on the responses, -30.1 ps on the bind lane and -28.2 ps on the
-# ring. Each group must hold that long after the clock and about 7 ps more.
-# The responses keep the least margin, since they also have the least time
-# inside the slice at SS.
+# Output hold. The allocation notices, the responses and the bind lane are
+# captured by the top's registers in the band along the slice, which hang
+# on a leaf root of their own beside the slice's tap and are meant to see
+# the clock 12 ps ahead of the slice's registers. With the 5% derate on the
+# clock paths that the two levels do not share (about 16 ps at FF), the
+# capturing flop's hold time and about 12 ps of margin, each must hold for
+# 45 ps (specification, Slice port budgets). A leaf that comes out later
+# than planned can't be trimmed earlier, and uses up that margin. The
+# ring's outputs go to the next slice's ring inputs, or at the ends of the
+# two rows to ring registers of the top, and keep 35 ps.
 #
-# Response setup. The responses' outside budget was 650 ps, from an
-# estimate of the merge of eight slices into the port registers; the same
-# flat timing of 5cdab3f at SS measured at most 527.7 ps outside (u_slice1's
-# responses), so 600 ps keeps 72 ps of that and gives the slice 284 ps
-# inside, which the response registers' hold buffers need.
+# Response setup. The response data go only to the capture registers in the
+# band, and get the usual 500 ps outside. rsp_valid and rsp_status also
+# feed the enable of the capture registers' clock gate, whose clock leads
+# those registers by the gated branch of the leaf tree (about 100 ps), so
+# they get 600 ps outside.
 set period 909
 set input_max 500
 set output_max 500
-set response_max 600
+set enable_max 600
 set input_min -20
 set output_min -20
-set alloc_hold -50
-set response_hold -45
-set bind_hold -37
+set band_hold -45
 set ring_hold -35
 
 # Clock
@@ -71,24 +70,25 @@ set_input_delay {*}$outside -max $input_max $bind_inputs
 set_input_delay {*}$outside -min $input_min $bind_inputs
 set bind_outputs [get_ports {bind_credit bind_done_valid bind_done_epoch[*]}]
 set_output_delay {*}$outside -max $output_max $bind_outputs
-set_output_delay {*}$outside -min $bind_hold $bind_outputs
+set_output_delay {*}$outside -min $band_hold $bind_outputs
 
 # Allocation notices
 set_input_delay {*}$outside -max $input_max [get_ports alloc_credit]
 set_input_delay {*}$outside -min $input_min [get_ports alloc_credit]
 set alloc_outputs [get_ports {alloc_valid alloc_row[*] alloc_entry[*] alloc_handle[*]}]
 set_output_delay {*}$outside -max $output_max $alloc_outputs
-set_output_delay {*}$outside -min $alloc_hold $alloc_outputs
+set_output_delay {*}$outside -min $band_hold $alloc_outputs
 
 # Lookups and responses
 set lookup_inputs [get_ports {lk_valid lk_row[*] lk_epoch[*] lk_port lk_tag[*]}]
 set_input_delay {*}$outside -max $input_max $lookup_inputs
 set_input_delay {*}$outside -min $input_min $lookup_inputs
-set response_outputs [get_ports {rsp_valid rsp_port rsp_tag[*] rsp_status[*] rsp_data[*]}]
-set_output_delay {*}$outside -max $response_max $response_outputs
-set_output_delay {*}$outside -min $response_hold $response_outputs
-set_output_delay {*}$outside -max $output_max [get_ports rsp_fill_done]
-set_output_delay {*}$outside -min $response_hold [get_ports rsp_fill_done]
+set response_outputs [get_ports {rsp_port rsp_tag[*] rsp_data[*] rsp_fill_done}]
+set_output_delay {*}$outside -max $output_max $response_outputs
+set_output_delay {*}$outside -min $band_hold $response_outputs
+set enable_outputs [get_ports {rsp_valid rsp_status[*]}]
+set_output_delay {*}$outside -max $enable_max $enable_outputs
+set_output_delay {*}$outside -min $band_hold $enable_outputs
 
 # Epoch drain
 set drain_inputs [get_ports {drain_valid drain_epoch[*]}]

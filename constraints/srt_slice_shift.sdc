@@ -43,7 +43,7 @@ set_input_delay {*}$outside -max $port_max $inputs
 set_input_delay {*}$outside -min $port_min $inputs
 set_output_delay {*}$outside -max $port_max [all_outputs]
 set_output_delay {*}$outside -min $port_min [all_outputs]
-set_output_delay {*}$outside -min -50 [get_ports {alloc_valid alloc_row[*] alloc_entry[*] alloc_handle[*]}]
+set_output_delay {*}$outside -min -45 [get_ports {alloc_valid alloc_row[*] alloc_entry[*] alloc_handle[*]}]
 set_output_delay {*}$outside -min -45 [get_ports {rsp_valid rsp_port rsp_tag[*] rsp_status[*] rsp_data[*] rsp_fill_done}]
-set_output_delay {*}$outside -min -37 [get_ports {bind_credit bind_done_valid bind_done_epoch[*]}]
+set_output_delay {*}$outside -min -45 [get_ports {bind_credit bind_done_valid bind_done_epoch[*]}]
 set_output_delay {*}$outside -min -35 [get_ports {ring_out_valid ring_out_slice[*] ring_out_entry[*] ring_out_row[*] ring_out_error ring_out_data[*]}]

@@ -24,29 +24,30 @@ name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
 # Port budgets, one set for all eight placements (specification, Slice port budgets).
-# The responses run through the merge of all eight slices and get more time outside
-# (600 ps, from the 527.7 ps measured outside at most). The outputs' hold budgets come
-# from the arrivals measured at the top's capture registers, which take their clock
-# later than a slice's tap.
+# The response data go only to the capture registers beside the slice and get the usual
+# 500 ps outside. rsp_valid and rsp_status also feed the capture registers' clock gate,
+# which sees the clock about 100 ps ahead of them, and get 600 ps. The outputs captured in
+# the band beside the slice hold 45 ps: its registers are meant to see the clock 12 ps ahead of the
+# slice's, and the clock paths' derate, the hold time and a margin make up the rest.
 [[timing.port]]
-name = ["rsp_valid", "rsp_port", "rsp_tag*", "rsp_status*", "rsp_data*"]
+name = ["rsp_valid", "rsp_status*"]
 modes = ["func"]
 output_ns = [-0.045, 0.600]
 
 [[timing.port]]
-name = ["rsp_fill_done"]
+name = ["rsp_port", "rsp_tag*", "rsp_data*", "rsp_fill_done"]
 modes = ["func"]
 output_ns = [-0.045, 0.500]
 
 [[timing.port]]
 name = ["alloc_valid", "alloc_row*", "alloc_entry*", "alloc_handle*"]
 modes = ["func"]
-output_ns = [-0.050, 0.500]
+output_ns = [-0.045, 0.500]
 
 [[timing.port]]
 name = ["bind_credit", "bind_done_valid", "bind_done_epoch*"]
 modes = ["func"]
-output_ns = [-0.037, 0.500]
+output_ns = [-0.045, 0.500]
 
 [[timing.port]]
 name = ["ring_out_valid", "ring_out_slice*", "ring_out_entry*", "ring_out_row*", "ring_out_error", "ring_out_data*"]
