@@ -383,48 +383,14 @@ global_route -start_incremental
 # closer. The constraints are read again, since the port budgets count from
 # the mean clock arrival, but not the parasitics: read again, they put the
 # tap's input back on the feed net and hid the trim (23.2 ps of gap again).
-proc remove_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
 if {$eco_balance} {
-  set gap [clock_gap]
   set tap [$block findInst clock_top_tap]
   set feed [get_nets -of_objects [get_pins clock_top_tap/A]]
   unset_dont_touch [get_cells clock_top_tap]
   unset_dont_touch $feed
   lassign [$tap getLocation] tap_x tap_y
   set trim_place [list [expr {$tap_x / $dbu - 1.0}] [expr {$tap_y / $dbu}]]
-  set trims 0
-  while {$gap > 0} {
-    set best ""
-    set best_left $gap
-    foreach cell $clock_trim_cells {
-      set trim [insert_buffer -buffer_cell $cell -load_pins clock_top_tap/A -location $trim_place \
-        -buffer_name clock_top_trim_try -net_name clock_top_trim_try]
-      set left [clock_gap]
-      if {abs($left) < abs($best_left)} {
-        set best $cell
-        set best_left $left
-      }
-      remove_buffer [$block findInst [get_full_name $trim]]
-    }
-    if {$best eq ""} {
-      break
-    }
-    insert_buffer -buffer_cell $best -load_pins clock_top_tap/A -location $trim_place \
-      -buffer_name clock_top_trim -net_name clock_top_trim
-    incr trims
-    puts "eco: trim buffer $trims, $best, ahead of the top's tap"
-    set gap [clock_gap]
-  }
+  set trims [trim_ahead clock_top_tap/A clock_top_trim $trim_place clock_gap]
   puts "eco: $trims trim buffers ahead of the top's tap"
   set trunk_cells [get_cells clock_*]
   set_dont_touch $trunk_cells
@@ -435,8 +401,8 @@ if {$eco_balance} {
   }
 }
 
-# Early leaves. A few of the top's tree leaves see the clock well before the
-# rest (159 registers more than 12 ps early at SS in flat timing on the
+# Early leaves. The bands' registers are left to their own leaf roots. A
+# few of the top's tree leaves see the clock well before the rest (159 registers more than 12 ps early at SS in flat timing on the
 # layout of 9ff82bd), and with OCV they set the skew at flops across both
 # levels. Each leaf buffer whose registers are on average more than
 # clock_leaf_window ahead of the top's mean gets one trim buffer at its
@@ -459,7 +425,8 @@ if {$eco_balance} {
   set count 0
   foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
     set cell [$pin instance]
-    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]
+          || [register_band [sta::sta_to_db_inst $cell]] ne ""} {
       continue
     }
     set total [expr {$total + [slow_mid_arrival $pin]}]

@@ -152,23 +152,35 @@ foreach side {west east} x $branch_x first {0 2} {
       set tap_net [clock_buffer clock_tap_[$slice getName] $clock_tap_cell $x $tap_y $branch_net]
       [$slice findITerm clk] connect $tap_net
       lappend trunk_nets $tap_net
+      set leaf_net [clock_buffer clock_leaf_[$slice getName] $clock_tap_cell [expr {$x + $clock_leaf_offset}] $tap_y $branch_net]
+      dict set leaf_nets [$slice getName] $leaf_net
+      dict set leaf_places [$slice getName] [list [expr {$x + $clock_leaf_offset + 2.0}] $tap_y]
     }
   }
 }
 
-# The top's own tap leaves the first split. Every register, clock gate and
-# other clock pin of the top moves from the port's net to it.
+# The top's own tap leaves the first split. The registers and clock gates
+# in a slice's band take their clock from that slice's leaf root, beside its
+# tap, so that they see the clock when the slice's registers do; the ports'
+# hold budgets count on it. Every other clock pin moves to the top's tap.
 set top_net [clock_buffer clock_top_tap $clock_tap_cell [expr {$split_x + 2.0}] [expr {$y_middle - 1.0}] $split_net]
 set moved 0
+set banded 0
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[$inst getName] ne "clock_root"} {
+    set band [register_band $inst]
     $iterm disconnect
-    $iterm connect $top_net
-    incr moved
+    if {$band ne ""} {
+      $iterm connect [dict get $leaf_nets $band]
+      incr banded
+    } else {
+      $iterm connect $top_net
+      incr moved
+    }
   }
 }
-puts "clock pins moved to the top's tap: $moved"
+puts "clock pins moved to the top's tap: $moved, to the slices' leaf roots: $banded"
 
 # Trunk routing. Each trunk net keeps to M6 and M7 at double width and
 # spacing. The rule names its layer range with a colon, and skips a range
@@ -199,7 +211,7 @@ proc gated_nets {net} {
   }
   return $nets
 }
-set roots [list $top_net [[$block findBTerm apb_clk] getNet]]
+set roots [concat [list $top_net [[$block findBTerm apb_clk] getNet]] [dict values $leaf_nets]]
 set gated [concat {*}[lmap net $roots {lrange [gated_nets $net] 1 end}]]
 puts "top tree: [llength $gated] nets behind clock gates"
 foreach nets [list $gated [lmap net $roots {$net getName}]] {
@@ -261,11 +273,23 @@ if {$gap > 0} {
   set slice_delays [delay_ahead clock_split/A clock_slice_delay [expr {-$gap}] \
     [list [expr {$split_x - 2.0}] [expr {$y_middle + 1.0}]]]
 }
+estimate_parasitics -placement
+
+# Each leaf root takes trim buffers until its band's registers see the
+# clock clock_band_lead ahead of the mean of its slice's registers
+set leaf_delays 0
+dict for {slice leaf_net} $leaf_nets {
+  puts [format "leaf root of %s: band registers %+.1f ps from the slice's" $slice [band_offset $slice slow]]
+  incr leaf_delays [trim_ahead clock_leaf_$slice/A clock_leaf_delay_$slice [dict get $leaf_places $slice] \
+    [list expr "-\[band_offset $slice slow\] - $clock_band_lead"]]
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
-puts "balanced with $top_delays delay buffers ahead of the top's tap and $slice_delays ahead of the split"
+puts "balanced with $top_delays delay buffers ahead of the top's tap, $slice_delays ahead of the split and $leaf_delays ahead of the leaf roots"
 clock_gap
+set figures [clock_figures slow]
+puts [format "band registers from %.1f to %+.1f ps of their slice's registers" [dict get $figures band_early] [dict get $figures band_late]]
 
 # Tree on global routes. The routed branches come out longer than the tree
 # builder priced them, so the stage also gives its clock figures on global
@@ -292,7 +316,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-stage_reports htree [dict create trunk_nets [llength $trunk_nets] top_delay_buffers $top_delays slice_delay_buffers $slice_delays]
+stage_reports htree [dict create trunk_nets [llength $trunk_nets] top_delay_buffers $top_delays slice_delay_buffers $slice_delays \
+  leaf_delay_buffers $leaf_delays]
 
 write_db build/srt/7_htree.odb
 write_def build/srt/7_htree.def

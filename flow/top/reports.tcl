@@ -83,18 +83,44 @@ proc clock_figures {corner} {
   }
 
   set top_registers {}
+  set rest_registers {}
+  set band_registers {}
   foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
     set cell [$pin instance]
     if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
       continue
     }
     lassign [clock_arrival $pin $corner] early late
-    lappend top_registers [expr {($early + $late) / 2.0}]
+    set arrival [expr {($early + $late) / 2.0}]
+    lappend top_registers $arrival
+    set band [register_band [sta::sta_to_db_inst $cell]]
+    if {$band eq ""} {
+      lappend rest_registers $arrival
+    } else {
+      dict lappend band_registers $band $arrival
+    }
   }
 
   set all [concat $top_registers $slice_registers]
   set latency [slice_register_latency $corner]
   set slice_mean [expr {[tcl::mathop::+ {*}$taps] / [llength $taps] + $latency}]
+
+  # Band registers against their own slice's registers
+  set offsets {}
+  dict for {band arrivals} $band_registers {
+    set reference [expr {[dict get $figures tap_$band] + $latency}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set figures band_mean_$band $mean
+    lappend offsets [expr {[tcl::mathfunc::min {*}$arrivals] - $reference}] [expr {[tcl::mathfunc::max {*}$arrivals] - $reference}]
+  }
+  if {[llength $offsets]} {
+    dict set figures band_early [tcl::mathfunc::min {*}$offsets]
+    dict set figures band_late [tcl::mathfunc::max {*}$offsets]
+  } else {
+    dict set figures band_early 0.0
+    dict set figures band_late 0.0
+  }
+  dict set figures rest_mean [expr {[tcl::mathop::+ {*}$rest_registers] / [llength $rest_registers]}]
   dict set figures tap_spread [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
   dict set figures tap_mean [expr {[tcl::mathop::+ {*}$taps] / [llength $taps]}]
   dict set figures top_registers [llength $top_registers]
@@ -109,13 +135,91 @@ proc clock_figures {corner} {
   return $figures
 }
 
-# How much later the slices' registers see the slow clock than the top's,
-# on average
+# Band of a top register: the slice whose band group holds it, or none
+proc register_band {inst} {
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [regexp {^slice(\d)_band$} [$group getName] -> slice]} {
+    return u_slice$slice
+  }
+  return ""
+}
+
+# Mean arrival of one slice's band registers at a corner, less that of the
+# slice's own registers (its tap's arrival plus its mean latency)
+proc band_offset {slice corner} {
+  set block [ord::get_db_block]
+  set group [$block findGroup [string map {u_slice slice} $slice]_band]
+  set sum 0.0
+  set count 0
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lassign [clock_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $corner] early late
+        set sum [expr {$sum + ($early + $late) / 2.0}]
+        incr count
+      }
+    }
+  }
+  lassign [clock_arrival [get_pins $slice/clk] $corner] early late
+  return [expr {$sum / $count - ($early + $late) / 2.0 - [slice_register_latency $corner]}]
+}
+
+# A buffer out of its place, its loads back on its input net
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Trim buffers ahead of a clock pin while the gap that the script gives
+# (how much later that pin's registers should see the clock) is positive.
+# Each is of the size whose delay comes nearest what is left of the gap,
+# and is taken only if it brings the gap closer to zero.
+proc trim_ahead {pin name place gap_script} {
+  set block [ord::get_db_block]
+  set gap [uplevel #0 $gap_script]
+  set trims 0
+  while {$gap > 0} {
+    set best ""
+    set best_left $gap
+    foreach cell $::clock_trim_cells {
+      set trim [insert_buffer -buffer_cell $cell -load_pins $pin -location $place \
+        -buffer_name ${name}_try -net_name ${name}_try]
+      set left [uplevel #0 $gap_script]
+      if {abs($left) < abs($best_left)} {
+        set best $cell
+        set best_left $left
+      }
+      remove_buffer [$block findInst [get_full_name $trim]]
+    }
+    if {$best eq ""} {
+      break
+    }
+    insert_buffer -buffer_cell $best -load_pins $pin -location $place -buffer_name $name -net_name $name
+    incr trims
+    set gap [uplevel #0 $gap_script]
+    puts [format "trim buffer %d ahead of %s, %s, gap left %.1f ps" $trims $pin $best $gap]
+  }
+  return $trims
+}
+
+# How much later the slices' registers see the slow clock than the top's
+# registers outside the bands, on average
 proc clock_gap {} {
   set figures [clock_figures slow]
-  set gap [expr {[dict get $figures slice_mean] - [dict get $figures top_mean]}]
-  puts [format "slow: slice registers %.1f ps, top registers %.1f ps, gap %.1f ps" \
-    [dict get $figures slice_mean] [dict get $figures top_mean] $gap]
+  set gap [expr {[dict get $figures slice_mean] - [dict get $figures rest_mean]}]
+  puts [format "slow: slice registers %.1f ps, top registers outside the bands %.1f ps, gap %.1f ps" \
+    [dict get $figures slice_mean] [dict get $figures rest_mean] $gap]
   return $gap
 }
 
@@ -172,7 +276,7 @@ proc stage_reports {stage {extra {}}} {
   }
   foreach corner {slow fast} {
     set clock [clock_figures $corner]
-    foreach key {tap_mean tap_spread top_min top_mean top_max slice_min slice_mean slice_max insertion_max spread_both_levels} {
+    foreach key {tap_mean tap_spread top_min top_mean top_max rest_mean band_early band_late slice_min slice_mean slice_max insertion_max spread_both_levels} {
       puts $summary "clock_${key}_${corner}_ps [format %.1f [dict get $clock $key]]"
     }
   }

@@ -56,6 +56,11 @@ set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx
 set clock_leaf_window 10.0
 set clock_leaf_setup_margin 10.0
 set clock_segment_max 120.0
+# Each slice's leaf root stands this far east of its tap
+set clock_leaf_offset 3.0
+# The bands' registers see the clock this far ahead of their slice's
+# registers (specification, Slice port budgets)
+set clock_band_lead 12.0
 set clock_root_offset 3.0
 set clock_trunk_layers M6-M7
 set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
