@@ -177,6 +177,14 @@ check-utilization-bad:
 	@grep -q "^FAIL utilization: 0\." $(CHECKS)/bad/utilization.log \
 	  || { echo "the utilization check did not measure the empty slice, see $(CHECKS)/bad/utilization.log"; exit 1; }
 	@echo "the utilization check failed on its empty slice, as it must"
+	@if UTILIZATION_DEF=tests/cases/utilization_abut.def UTILIZATION_SETTINGS=flow/slice/settings.tcl \
+	  $(RUN_CHECK) "utilization" $(CHECKS)/bad/utilization_abut.log \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) checks/utilization.tcl > /dev/null; then \
+	  echo "the utilization check passed macros whose rings lie outside the die or on each other"; exit 1; fi
+	@grep -q "^FAIL utilization: 0\.59% at the start, 7\.0 um2 of cells in 1182\.6 um2 free of 4754\.5 um2" \
+	  $(CHECKS)/bad/utilization_abut.log \
+	  || { echo "the utilization check did not find the 1182.6 um2 free between the packed macros, see $(CHECKS)/bad/utilization_abut.log"; exit 1; }
+	@echo "the utilization check failed on its packed macros, with the free area their clipped keep-outs leave"
 
 # Threshold flavours and hold buffers of the written netlists
 check-vt-mix:
