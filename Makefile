@@ -11,7 +11,8 @@ SUMS := $(SLICE)/sums
 LOGS := $(SLICE)/logs
 
 RTL := rtl/srt_pkg.sv $(filter-out rtl/srt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SLICE_KIT := flow/slice/kit.tcl flow/slice/settings.tcl
+SLICE_KIT := flow/slice/kit.tcl flow/slice/settings.tcl $(if $(SLICE_OUTLINE),flow/slice/outlines/$(SLICE_OUTLINE).tcl)
+export SLICE_OUTLINE SLICE_SEED
 SLICE_SDC := constraints/srt_slice_func.sdc
 
 .PHONY: all test test-flow synth-slice synth-top floorplan taps pdn scan global-place place slice-place \
@@ -60,8 +61,14 @@ $(SUMS)/floorplan.sum: flow/slice/floorplan.tcl $(SLICE_KIT) $(SLICE_SDC) $(SLIC
 $(SUMS)/taps.sum: flow/slice/taps.tcl $(SLICE_KIT) $(SLICE)/1_floorplan.odb
 $(SUMS)/pdn.sum: flow/slice/pdn.tcl $(SLICE_KIT) $(SLICE)/2_taps.odb
 $(SUMS)/scan_swap.sum: flow/slice/scan_swap.tcl $(SLICE_KIT) $(SLICE)/3_pdn.odb
-$(SUMS)/global_place.sum: flow/slice/global_place.tcl $(SLICE_KIT) $(SLICE_SDC) $(SLICE)/4_scan.odb
+$(SUMS)/global_place.sum: flow/slice/global_place.tcl $(SLICE_KIT) $(SLICE_SDC) $(SLICE)/4_scan.odb $(SLICE)/placement_seed.txt
 $(SUMS)/place.sum: flow/slice/place.tcl $(SLICE_KIT) $(SLICE_SDC) $(SLICE)/5_global_place.odb
+
+# The placement seed, in a file that changes only with it
+$(SLICE)/placement_seed.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(SLICE_SEED)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE)/1_floorplan.odb: $(SUMS)/floorplan.sum
 $(SLICE)/2_taps.odb: $(SUMS)/taps.sum

@@ -41,15 +41,11 @@ set rf_height [microns [$rf_master getHeight]]
 # Cell area as it will be after the scan swap, which turns each DFFHQNxN
 # into the larger SDFHxN of the same flavour
 set cell_area 0.0
-set macro_area 0.0
-set keepout_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set width [microns [$master getWidth]]
   set height [microns [$master getHeight]]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $width * $height}]
-    set keepout_area [expr {$keepout_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo) - $width * $height}]
     continue
   }
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(L|R|SL)$} [$master getName] -> size vt]} {
@@ -59,69 +55,143 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $width * $height}]
 }
 
-# Outline. Cells take the target share of what macros and their keep-outs
-# leave. The height must hold, from the strip edge up, a margin of rows under
-# the regfiles, the regfiles, the RAMs and the band of ring pins; where the
-# area gives less, the width shrinks instead, down to four RAMs and two
-# channels. Macros sit on a 2.16 um grid, where rows (0.27) and M4 tracks
-# (0.048) meet, so their pins land on tracks.
+# Area a set of boxes {x_low y_low x_high y_high} covers inside the die, in
+# um2. The boxes are clipped to the die and each grid cell between their
+# edges counts once, so rings that meet, overlap or leave the die are not
+# counted twice or outside.
+proc covered_area {boxes die_width die_height} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set clipped {}
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x_low y_low x_high y_high
+    lappend clipped [list [expr {max($x_low, 0)}] [expr {max($y_low, 0)}] \
+      [expr {min($x_high, round($die_width * $dbu))}] [expr {min($y_high, round($die_height * $dbu))}]]
+  }
+  set xs [lsort -integer -unique [concat {*}[lmap box $clipped {list [lindex $box 0] [lindex $box 2]}]]]
+  set ys [lsort -integer -unique [concat {*}[lmap box $clipped {list [lindex $box 1] [lindex $box 3]}]]]
+  set area 0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      foreach box $clipped {
+        lassign $box x_low y_low x_high y_high
+        if {$x_low <= [lindex $xs $i] && [lindex $xs $i+1] <= $x_high && $y_low <= [lindex $ys $j] && [lindex $ys $j+1] <= $y_high} {
+          incr area [expr {([lindex $xs $i+1] - [lindex $xs $i]) * ([lindex $ys $j+1] - [lindex $ys $j])}]
+          break
+        }
+      }
+    }
+  }
+  return [expr {$area / double($dbu) / $dbu}]
+}
+
+# Macro places of the arrangement, {instance x y orientation} in um. The
+# descriptor RAMs stand in two facing pairs across the middle band, flush
+# with the side edges, the backs of the inner two meeting. Each pair shares
+# the channel between its pin edges, the west one taking west_channel_share
+# of the width they leave. Height beyond the least goes to the strip-edge
+# band, which holds the most logic. The regfiles stand flush with the side
+# edges of the strip-edge band, right under the RAMs' keep-out, facing each
+# other across the band. A column under both a RAM and a regfile is closed
+# to horizontal wires in both bands, which at a side edge cuts nothing off.
+# An outline attempt can bring its own arrangement.
+if {[info procs macro_places] eq ""} {
+  proc macro_places {width height} {
+    global rams handle_rf chain_rf ram_width ram_height rf_width rf_height
+    global ring_pin_band macro_grid macro_halo west_channel_share
+    set ram_y [expr {floor(($height - $ram_height - $ring_pin_band) / $macro_grid) * $macro_grid}]
+    set west_channel [expr {($width - 4 * $ram_width) * $west_channel_share}]
+    set places {}
+    foreach ram $rams x [list 0.0 [expr {$ram_width + $west_channel}] [expr {2 * $ram_width + $west_channel}] \
+        [expr {$width - $ram_width}]] orientation {MY R0 MY R0} {
+      lappend places [list $ram $x $ram_y $orientation]
+    }
+    set rf_y [expr {floor(($ram_y - 2 * $macro_halo - $rf_height) / $macro_grid) * $macro_grid}]
+    lappend places [list $handle_rf 0.0 $rf_y MY]
+    lappend places [list $chain_rf [expr {$width - $rf_width}] $rf_y R0]
+    return $places
+  }
+}
+
+# Keep-out of each macro at its place, grown by the halo
+proc keepout_boxes {places} {
+  global macro_halo
+  set boxes {}
+  foreach place $places {
+    lassign $place inst x y orientation
+    set master [$inst getMaster]
+    lappend boxes [list [expr {$x - $macro_halo}] [expr {$y - $macro_halo}] \
+      [expr {$x + [microns [$master getWidth]] + $macro_halo}] [expr {$y + [microns [$master getHeight]] + $macro_halo}]]
+  }
+  return $boxes
+}
+
+# Outline. The outline that the slice and the top were built and signed
+# off with is given in the settings, and an outline attempt may give its
+# own. Without one, cells take the target share of what the macros and
+# their keep-outs leave. The height must then hold, from the strip edge up,
+# a margin of rows under the regfiles, the regfiles, the RAMs and the band
+# of ring pins; where the area gives less, the width shrinks instead, down
+# to four RAMs and two channels. Macros sit on a 2.16 um grid, where rows
+# (0.27) and M4 tracks (0.048) meet, so their pins land on tracks.
 set row_height 0.27
 set site_width 0.054
 set macro_grid 2.16
-set area [expr {$macro_area + $keepout_area + $cell_area / $target_utilization}]
 set min_channel [expr {14.0 + 2 * $macro_halo}]
 set min_width [expr {4 * $ram_width + 2 * $min_channel}]
 set least_ram_y [expr {ceil(($strip_margin + $rf_height + 2 * $macro_halo) / $macro_grid) * $macro_grid}]
 set min_height [expr {$least_ram_y + $ram_height + $ring_pin_band}]
-set width $slice_width
-set height [expr {$area / $width}]
-if {$height < $min_height} {
-  set height $min_height
-  set width [expr {max($min_width, $area / $height)}]
+if {[llength $slice_outline] == 2} {
+  lassign $slice_outline width height
+} else {
+  set keepout_area [covered_area [keepout_boxes [macro_places $slice_width $min_height]] $slice_width $min_height]
+  set area [expr {$keepout_area + $cell_area / $target_utilization}]
+  set width $slice_width
+  set height [expr {$area / $width}]
+  if {$height < $min_height} {
+    set height $min_height
+    set width [expr {max($min_width, $area / $height)}]
+  }
+  set width [expr {ceil($width / $site_width) * $site_width}]
+  set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
 }
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
-puts [format "outline %.3f x %.3f um: cells %.1f um2, macros %.1f um2, keep-outs %.1f um2" \
-  $width $height $cell_area $macro_area $keepout_area]
-puts [format "utilization of the area left by macros and keep-outs: %.1f%%" \
-  [expr {100.0 * $cell_area / ($width * $height - $macro_area - $keepout_area)}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# Descriptor RAMs: two facing pairs across the middle band, flush with the
-# side edges, the backs of the inner two meeting at the middle. Each pair
-# shares the channel between its pin edges. Height beyond the least goes to
-# the strip-edge band, which holds the most logic.
-set ram_y [expr {floor(($height - $ram_height - $ring_pin_band) / $macro_grid) * $macro_grid}]
-set channel [expr {($width - 4 * $ram_width) / 2}]
-set ram_places [list \
-  [list 0.0 MY] \
-  [list [expr {$ram_width + $channel}] R0] \
-  [list [expr {$width / 2}] MY] \
-  [list [expr {$width - $ram_width}] R0]]
-foreach ram $rams place $ram_places {
-  lassign $place x orientation
-  place_macro -macro_name [$ram getName] -location [list $x $ram_y] -orientation $orientation -exact
-}
-
-# Regfiles: flush with the side edges of the strip-edge band, right under
-# the RAMs' keep-out, facing each other across the band. A column under both
-# a RAM and a regfile is closed to horizontal wires in both bands, which at
-# a side edge cuts nothing off.
-set rf_y [expr {floor(($ram_y - 2 * $macro_halo - $rf_height) / $macro_grid) * $macro_grid}]
-place_macro -macro_name [$handle_rf getName] -location [list 0.0 $rf_y] -orientation MY -exact
-place_macro -macro_name [$chain_rf getName] -location [list [expr {$width - $rf_width}] $rf_y] -orientation R0 -exact
-foreach inst [concat $rams $regfiles] {
+# Macros
+foreach place [macro_places $width $height] {
+  lassign $place inst x y orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
+
+# Starting utilization as placed, against the area the keep-outs leave, and
+# the outline that the target share of it would need with the macros kept
+# where they stand against the edges and each other
+set macro_boxes {}
+foreach inst [concat $rams $regfiles] {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+set keepout_area [covered_area [lmap box $macro_boxes {list \
+  [expr {[lindex $box 0] - $macro_halo}] [expr {[lindex $box 1] - $macro_halo}] \
+  [expr {[lindex $box 2] + $macro_halo}] [expr {[lindex $box 3] + $macro_halo}]}] $width $height]
+set free_area [expr {$width * $height - $keepout_area}]
+set needed_area [expr {$keepout_area + $cell_area / $target_utilization}]
+puts [format "outline %.3f x %.3f um: cells %.1f um2, macros with their keep-outs %.1f um2, free %.1f um2" \
+  $width $height $cell_area $keepout_area $free_area]
+puts [format "utilization of the area left by macros and keep-outs: %.1f%%" [expr {100.0 * $cell_area / $free_area}]]
+puts [format "%.0f%% needs %.1f um2: %.3f x %.3f um at this height, or %.3f x %.3f um at this width" \
+  [expr {100 * $target_utilization}] $needed_area \
+  [expr {round($needed_area / $height / $site_width) * $site_width}] $height \
+  $width [expr {round($needed_area / $width / (2 * $row_height)) * 2 * $row_height}]]
 
 # Pins. The ring enters on the east edge and leaves on the west, each bit
 # of ring_out level with its ring_in bit so that neighbours line up. All
 # other ports face the strip, responses and lookups on the west half and
 # the bind lane, notices and the rest on the east half, with the clock
 # between them.
-set ring_low [expr {$ram_y + $ram_height}]
+set ring_low [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 3}]]
 set ring_inputs {}
 set ring_pairs {}
 foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
@@ -163,6 +233,15 @@ for {set x [expr {$supply_pitch / 2}]} {$x < $width} {set x [expr {$x + $supply_
   set from [expr {max(0.0, $pair_left - $pin_clearance)}]
   set to [expr {min($width, $pair_left + $strap_pair + $pin_clearance)}]
   lappend excluded -exclude bottom:$from-$to
+}
+
+# Nor under a macro that stands on the strip edge, or in its keep-out
+foreach box $macro_boxes {
+  if {[lindex $box 1] < $macro_halo} {
+    set from [expr {max(0.0, [lindex $box 0] - $macro_halo)}]
+    set to [expr {min($width, [lindex $box 2] + $macro_halo)}]
+    lappend excluded -exclude bottom:$from-$to
+  }
 }
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical {*}$excluded

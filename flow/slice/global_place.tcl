@@ -7,7 +7,8 @@ read_db build/srt_slice/4_scan.odb
 read_constraints constraints/srt_slice_func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-global_placement -timing_driven -density $placement_density
+set seed_option [expr {$placement_seed eq "" ? {} : [list -random_seed $placement_seed]}]
+global_placement -timing_driven -density $placement_density {*}$seed_option
 
 # Chains. The scan flops are cut into equal groups from west to east, one a
 # chain. Each group is walked in columns of about four microns, up one

@@ -1,7 +1,11 @@
 # Slice layout settings, by stage
 
-# Floorplan
+# Floorplan. The outline is the one that both levels were built and
+# signed off with. Without it the floorplan sizes the outline from the cell
+# area, starting at slice_width.
+set slice_outline {102.924 113.400}
 set slice_width 108.0
+set west_channel_share 0.5
 set target_utilization 0.56
 set macro_halo 2.0
 set ring_pin_band 28.0
@@ -30,5 +34,12 @@ set supply_pitch 4.32
 # Scan
 set scan_chains 4
 
-# Placement
+# Placement. A seed other than the placer's own shows how much of a
+# floorplan's figures comes from the placement alone.
 set placement_density 0.65
+set placement_seed [expr {[info exists ::env(SLICE_SEED)] ? $::env(SLICE_SEED) : ""}]
+
+# Outline attempts override the settings above
+if {[info exists ::env(SLICE_OUTLINE)] && $::env(SLICE_OUTLINE) ne ""} {
+  source flow/slice/outlines/$::env(SLICE_OUTLINE).tcl
+}
