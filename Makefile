@@ -16,7 +16,7 @@ export SLICE_OUTLINE SLICE_SEED
 SLICE_SDC := constraints/srt_slice_func.sdc
 
 .PHONY: all test test-flow synth-slice synth-top floorplan taps pdn scan global-place place slice-place \
-        cts slice-cts route slice-route gds slice-gds slice-picture slice-routed-views finish slice-finish \
+        cts slice-cts slice-global-route route slice-route gds slice-gds slice-picture slice-routed-views finish slice-finish \
         check-floorplan check-floorplan-bad check-guards-bad equiv-slice equiv-slice-synth equiv-slice-placed \
         equiv-top-synth early-slice early-top \
         model bench clean-slice FORCE
@@ -128,6 +128,19 @@ $(SLICE)/%.odb:
 	@mkdir -p $(LOGS)
 	$(LAYOUT) flow/slice/$(basename $(notdir $<)).tcl > $(LOGS)/$(basename $(notdir $<)).log 2>&1 \
 	  || (tail -20 $(LOGS)/$(basename $(notdir $<)).log; exit 1)
+
+# Route stage up to its global-route database, and the router's estimate of
+# what detailed routing will make of it, for judging floorplans. The script
+# is cut ahead of the detailed-routing gate, so that a floorplan that fails
+# the gate is still measured.
+slice-global-route: $(SLICE)/7_cts.odb
+	@mkdir -p $(LOGS)
+	@grep -q "^# Detailed routing starts only" flow/slice/route.tcl \
+	  || { echo "flow/slice/route.tcl has no detailed-routing gate to stop at"; exit 1; }
+	sed '/^# Detailed routing starts only/,$$d' flow/slice/route.tcl > $(SLICE)/route_global.tcl
+	echo "write_db build/srt_slice/8_global_route.odb" >> $(SLICE)/route_global.tcl
+	$(LAYOUT) $(SLICE)/route_global.tcl > $(LOGS)/route_global.log 2>&1 || (tail -20 $(LOGS)/route_global.log; exit 1)
+	$(ROUTABILITY) > $(LOGS)/routability.log 2>&1 || (tail -20 $(LOGS)/routability.log; exit 1)
 
 # Checks of the placed slice
 check-floorplan: $(SLICE)/6_place.odb

@@ -350,3 +350,98 @@ On C the top's worst setup path ran inside its crossbar merge
 (``u_xbar.capture_select_q[15]`` to ``u_xbar.g_merge[1].data_n_q[113]``), not across a slice
 port, and its hold buffers stayed at 9.91%. The narrower die, not the slices' budgets, limits C,
 and it stays not adopted; the sign-off command was not run on this trial.
+
+Starting utilization with clipped keep-outs
+-------------------------------------------
+
+The figures above subtracted a full 2 um ring around each of the six macros. The floorplan
+places ``u_desc_ram0``, ``u_desc_ram3`` and both regfiles flush with the side edges and
+``u_desc_ram1`` and ``u_desc_ram2`` back to back, so 518.4 um\ :sup:`2` of those rings lay
+outside the die or on the other RAM and its ring. The utilization check and the floorplan's
+sizing now take the union of every macro grown by its keep-out and clipped to the die. On the
+present outline (102.924 by 113.400 um, 3,828.3 um\ :sup:`2` of cells after the scan swap)
+``make check-utilization`` gives::
+
+  with full keep-out rings: 55.25%, 6929.6 um2 free, 518.4 um2 of the rings outside the die or on another macro or ring
+  FAIL utilization: 51.40% at the start, 3828.3 um2 of cells in 7448.0 um2 free of 11671.6 um2, target 56% within 0.5 points
+
+The floorplan prints what 56% needs: 11,060.2 um\ :sup:`2`, that is 97.524 um wide at the
+present height or 107.460 um high at the present width, about 610 um\ :sup:`2` less die. The
+present outline stays the default (``slice_outline`` in the settings), and ``make slice-place``
+gives a ``1_floorplan.def``, ``4_scan.def`` and ``6_place.def`` byte-identical to the earlier
+build's.
+
+Each attempt below is a file in ``flow/slice/outlines`` and runs with
+``make THREADS=4 SLICE_OUTLINE=name SLICE_SEED=seed slice-place check-utilization
+check-floorplan slice-global-route`` in a fresh build folder. Seeds 2 and 3 are given to global
+placement; no seed is the flow's own placement. ``slice-global-route`` runs the route stage up
+to its global-route database and the router's routability estimate ("die over 100%" is the share
+of the die asking for more than 100% of what detailed routing fills with ease, followed by the
+tracks beyond 115%). "GR" is the first global route, "repaired" the global route after repair,
+both from ``reports/global_route*_summary.txt``. Setup is at SS and hold is the worse of SS and
+FF. The present outline was judged the same way on the same netlist for comparison. Channel
+track use came from ``flow/slice/outlines/track_use.tcl`` on the present outline's global
+routes: M3 78% west and 103% east, M5 38% and 59%, counted from the route guides.
+
+Attempt F: both channels from their track use (``channels``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The height and arrangement stay, and the 30.644 um the RAMs leave of a 97.524 um width is split
+between the channels in proportion to their vertical track use (M3 and M5 together, 58% and
+81%): 12.787 um west and 17.857 um east. It passes the floorplan check.
+
+Attempt G: ring pins on M4 and M2 (``ring_m2``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The width and every macro place stay, and the ring band above the RAMs shrinks from 28.2 to
+22.26 um with the ring pins on M4 and M2 (102.924 by 107.460 um). M2 is not among the floorplan
+targets' pin layers, so the floorplan check fails once on the settings and on every ring pin that
+lands on M2 (373 failures). Adopting it would need M2 added to the slice's pin layers in the
+specification's floorplan and in the check, and M2 on the top's side of each ring hop.
+
+Attempt H: RAM columns (``columns``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Attempt B's arrangement at 97.254 by 113.400 um: a column of two RAMs at each side edge from the
+strip edge up, the regfiles between them by the strip edge, with 15.396 um between each column
+and its regfile and 16.302 um between the regfiles. No strip-edge pin lies under a column. The
+floorplan check fails four times, because the regfiles no longer lie below every RAM, and the
+arrangement departs from the specification's two facing RAM pairs across the middle band, which
+would have to change, with a review of the new floorplan, before it could be used.
+
+Results
+~~~~~~~
+
+==========  =================  ======  ==========  ========  ==================  =========  =========  ==========
+Floorplan   Outline (um)       Start   Floorplan   Overflow  GR WNS / TNS (ps)   Repaired   Repaired   Die over
+                                       check       GR, rep.                      WNS (ps)   hold (ps)  100%
+==========  =================  ======  ==========  ========  ==================  =========  =========  ==========
+Present     102.924 x 113.400  51.40%  passes      0, 0      -3.9 / -14.2        +5.9       +10.2      10%, 49
+  seed 2                                           0, 0      -29.1 / -1,892.3    +5.1       +3.6       13%, 136
+  seed 3                                           0, 0      -54.3 / -2,100.7    +4.0       +7.6       11%, 142
+F channels  97.524 x 113.400   56.01%  passes      0, 0      -25.5 / -734.1      -0.6       +8.7       16%, 117
+  seed 2                                           0, 0      -32.1 / -3,279.1    +1.3       +3.3       17%, 102
+  seed 3                                           0, 0      -31.2 / -265.5      +2.2       -4.7       15%, 150
+G ring_m2   102.924 x 107.460  56.00%  373 fails   0, 0      -55.6 / -133.6      +2.6       +4.0       6%, 56
+  seed 2                                           0, 0      -26.3 / -56.0       -7.2       +5.9       6%, 80
+  seed 3                                           0, 0      -39.9 / -3,350.9    +4.2       +6.9       6%, 66
+H columns   97.254 x 113.400   56.02%  4 fails     0, 0      -10.8 / -16.8       +10.2      -3.1       7%, 26
+  seed 2                                           0, 0      -55.9 / -208.4      +6.0       -10.4      5%, 40
+  seed 3                                           0, 0      -43.1 / -346.7      +17.2      +1.4       6%, 24
+==========  =================  ======  ==========  ========  ==================  =========  =========  ==========
+
+Register clock spread at SS after repair: present 44.2, 38.5 and 22.7 ps; F 20.2, 101.9 and
+47.2 ps; G 37.8, 35.9 and 29.5 ps; H 45.5, 36.3 and 44.4 ps. Each run's log and reports are in
+its own build folder under the run's name (for example ``columns_s2``).
+
+Verdict. All three reach 56% by the clipped measure with no overflow. F keeps every floorplan
+target but is the most congested (15 to 17% of the die over 100%) and loses setup against the
+present outline in every placement and hold in one (-4.7 ps). G and H are less congested than
+the present outline (5 to 7% against 10 to 13%), but each breaks a floorplan target. H has the
+best repaired setup (+6.0 to +17.2 ps) and misses hold in two placements (-3.1 and -10.4 ps),
+G misses setup in one (-7.2 ps). None is adopted. H is the strongest lead, once its hold misses
+are understood and the specification's slice arrangement and the floorplan check's band rule are
+changed and reviewed.
+
+Not run: detailed routing of any attempt, the sign-off command, and the top on any of these
+slices (the top derives its die from the slice, so its size, channels and rows would move).
