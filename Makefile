@@ -225,7 +225,8 @@ signoff:
 	echo "make signoff: every step passed"
 
 # Cell counts of both levels and the block as synthesized, placed and routed,
-# without fill, tap and decap cells, and the origin of the top's repeaters
+# without fill, tap and decap cells, by kind, and the net groups of the
+# repeaters that layout added
 .PHONY: cell-counts
 cell-counts:
 	python3 flow/cell_counts.py
