@@ -218,8 +218,54 @@ def flop_inverters(cells, pins):
     return found
 
 
-def net_group(source):
-    """Interface or module of a repeater's source, with every scan net in one group."""
+def load_kind(inst, pin, cells):
+    """What a repeater chain ends at."""
+    if inst == "PIN":
+        return "port"
+    if inst not in cells:
+        return "block or macro pin"
+    if pin in ("SI", "SE"):
+        return "scan pin"
+    if pin in ("CLK", "GCLK"):
+        return "clock pin"
+    if FLOP.match(cells[inst]) or CLOCK_GATE.match(cells[inst]):
+        return "register data pin"
+    return "logic"
+
+
+def repeater_loads(cells, synth, nets, sources):
+    """Loads at the end of each repeater's chain, through the repeaters that layout added."""
+    pins = def_pins(nets)
+    loads_of = {}
+    for net, connections in nets.items():
+        loads_of[net] = [
+            (inst, pin) for inst, pin in connections
+            if inst == "PIN" or (re.match(r"^[A-Za-z_]", inst) and not re.match(r"^\d+$", pin) and pin not in OUTPUT_PINS)
+        ]
+    found = {}
+    for start in sources:
+        ends = set()
+        todo = [pins.get(start, {}).get("Y")]
+        seen = set()
+        while todo:
+            net = todo.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in loads_of.get(net, []):
+                if inst in sources and inst != start:
+                    todo.append(pins[inst].get("Y"))
+                elif inst != start:
+                    ends.add(load_kind(inst, pin, cells))
+        found[start] = " and ".join(sorted(ends)) or "none"
+    return found
+
+
+def net_group(source, loads):
+    """Interface or module of a repeater's source. Every scan net is one group, so
+    is a chain that ends only at scan pins, as on a shift path from a flop."""
+    if loads == "scan pin":
+        return "scan"
     match = re.match(r"^(port|slice pin) (ring_in|ring_out|[a-z0-9]+)_", source)
     if not match:
         return source
@@ -278,7 +324,8 @@ def main():
             sources = repeater_sources(cells, synth, nets, outputs)
             if level == "srt":
                 origins[stage] = Counter(sources.values())
-            buffers[(level, stage)] = Counter((stage_kinds[inst], source) for inst, source in sources.items())
+            loads = repeater_loads(cells, synth, nets, sources)
+            buffers[(level, stage)] = Counter((stage_kinds[inst], source, loads[inst]) for inst, source in sources.items())
 
     by_level = {(level, stage): count for level, stage, count, _, _ in rows}
     for stage in ("synthesized", *STAGES):
@@ -321,11 +368,11 @@ def main():
                 table.write(f"{level}\t{stage}\t{kind}\t{counter[kind]}\t{100.0 * counter[kind] / total:.1f}\n")
     with open(out / "buffer_groups.tsv", "w") as table:
         table.write(HEADER)
-        table.write("level\tstage\tkind\tnet_group\tsource\trepeaters\n")
+        table.write("level\tstage\tkind\tnet_group\tsource\tloads\trepeaters\n")
         for (level, stage), counter in buffers.items():
-            order = sorted(counter.items(), key=lambda item: (KINDS.index(item[0][0]), net_group(item[0][1]), -item[1], item[0][1]))
-            for (kind, source), count in order:
-                table.write(f"{level}\t{stage}\t{kind}\t{net_group(source)}\t{source}\t{count}\n")
+            order = sorted(counter.items(), key=lambda item: (KINDS.index(item[0][0]), net_group(item[0][1], item[0][2]), -item[1], item[0][1:]))
+            for (kind, source, loads), count in order:
+                table.write(f"{level}\t{stage}\t{kind}\t{net_group(source, loads)}\t{source}\t{loads}\t{count}\n")
     with open(out / "unclassified_cells.tsv", "w") as table:
         table.write(HEADER)
         table.write("level\tstage\tinstance\tmaster\n")
