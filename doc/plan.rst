@@ -19,60 +19,113 @@ Levels and sizes
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 18 38
+   :widths: 14 26 26 34
 
    * - Level
      - Instances
-     - Planned cells
+     - Planned cells, placed
      - SRAMs
    * - ``srt_slice``
      - 8, ``u_slice0`` to ``u_slice7``
-     - 24,000 each
+     - 26,000 each
      - 2 ``fakeregfile_128x64``, 4 ``fakeram_256x64``
    * - ``srt``
      - 1
-     - 14,000 of its own
+     - 40,200 of its own
      - none
 
-The plan called for about 206,000 cells and 48 SRAMs as placed. The slice takes no parameter
-override, so the top ties the 3-bit strap ``slice_id`` of each copy to its ring position. The
-sizing parameter is ``N_ENTRIES``, the descriptor entries per slice, 256 planned and 192 to 256
-accepted.
+The requirements estimate about 206,000 cells and 48 SRAMs as placed, with 24,000 cells a slice
+and 14,000 for the top. The block is 248,479 cells at placement, 42,479 cells (20.6%) over that
+figure, and 289,651 cells routed, 83,651 (40.6%) over. We corrected the estimate, not the design,
+because every cause below serves a function, a timing budget or the scan test that this
+specification states. The planned sizes above are the measured placed counts, rounded.
 
-The first synthesis at 256 entries gave a slice of 28,528 cells, about 68 cells an entry, because
-each of the 13 flops of an entry needs an inverter beside it (the library's flops have only an
-inverted output, and synthesis keeps register polarity) and each entry has two 4-bit drain
-comparators. ``N_ENTRIES`` is therefore 192, the smallest accepted value. The design still comes
-out above the plan:
+The slice takes no parameter override, so the top ties the 3-bit strap ``slice_id`` of each copy
+to its ring position. The sizing parameter is ``N_ENTRIES``, the descriptor entries per slice, 256
+planned and 192 to 256 accepted. The first synthesis at 256 entries gave a slice of 28,528 cells,
+about 68 cells an entry, because each of the 13 flops of an entry needs an inverter beside it and
+each entry has two 4-bit drain comparators. ``N_ENTRIES`` is therefore 192, the smallest accepted
+value, and the block is still over the estimate:
 
-=============  ========  ===========  ========  ========
-Level          Planned   Synthesized  Placed    Routed
-=============  ========  ===========  ========  ========
-``srt_slice``  24,000    23,996       25,943    29,726
-``srt``        14,000    25,587       39,795    50,941
-Block          206,000   217,555      247,339   288,749
-=============  ========  ===========  ========  ========
+=============  ============  ===========  ========  ========  ======================
+Level          Requirements  Synthesized  Placed    Routed    Over at placement
+=============  ============  ===========  ========  ========  ======================
+``srt_slice``  24,000        23,881       26,039    29,169    2,039 (8.5%)
+``srt``        14,000        25,587       40,167    56,299    26,167 (186.9%)
+Block          206,000       216,635      248,479   289,651   42,479 (20.6%)
+=============  ============  ===========  ========  ========  ======================
 
 The counts leave out fill, tap and decap cells and the macros, and the block is eight slices plus
-the top. They come from ``make cell-counts`` in the ``make signoff`` run of 4772598, the release
-run (runs/closure.rst), placed after detailed placement and routed on the final database.
+the top. Each cell is counted once, by kind, from its master and from the name that the flow's
+stage gives it:
 
-The top is larger than planned because its notice FIFOs, burst table and the relay registers
-beside each slice hold about 10,000 of its 13,400 flops, against the 3,100 named flops that the
-planned 14,000 cells assumed. We corrected the planned size to about 218,000 cells rather than
-cut any of these, since each of them carries a rate or a timing budget that the specification
-states.
+=====================================  =======  =======  =======  =======  =======  =======
+Kind                                   Slice                      Top
+-------------------------------------  -------------------------  -------------------------
+\                                      Synth.   Placed   Routed   Synth.   Placed   Routed
+=====================================  =======  =======  =======  =======  =======  =======
+Logic as synthesized                   13,525   12,512   12,180   9,553    9,968    9,822
+Flop polarity inverters                4,435    4,160    4,124    2,444    2,029    1,988
+Logic rebuilt by timing repair         0        1,410    1,715    0        0        236
+Flops                                  5,888    5,888    5,888    13,362   13,362   13,362
+Clock gates                            27       27       27       203      203      203
+Clock gates cloned by the clock tree   0        0        176      0        0        0
+Tie cells                              6        141      141      25       39       39
+Timing repair buffers                  0        1,832    1,822    0        13,318   13,145
+Slew and length repair buffers         0        65       65       0        1,233    1,436
+Port buffers                           0        4        1,023    0        8        1,110
+Hold buffers                           0        0        1,747    0        7        12,957
+Clock tree buffers and inverters       0        0        228      0        0        1,978
+Clock delay and trim buffers           0        0        0        0        0        23
+Clock gate enable buffers              0        0        33       0        0        0
+Total                                  23,881   26,039   29,169   25,587   40,167   56,299
+=====================================  =======  =======  =======  =======  =======  =======
 
-Placement adds 14,243 cells to the top, almost all of them repeaters on the long strip nets:
-12,527 from timing repair, 1,564 from slew repair and 85 on nets over the length limit. Traced back
-to the register, port or slice pin that drives each chain, they serve the crossbar's response
-paths (4,287), the top's unnamed logic (4,003), the ring data out of the slices (1,231), the
-command lanes to the slices (1,215), the scan enable tree (904), the ``cmd_data`` inputs (737) and
-the ring's own registers (447). Scan adds no cells there, since flops are swapped for scan flops in
-place. The clock tree, repair and routing stages add the rest, among them 12,104 hold buffers,
-about 2,000 clock tree cells and 1,198 port buffers. In the slice, placement adds 2,764 cells,
-most of them repair buffers, and the later stages 2,600 hold buffers, 1,018 port buffers and 248
-clock tree cells (build/reports/cell_groups.tsv and repeater_origins.tsv of that run).
+The figures come from ``make cell-counts`` (build/reports/cell_counts.tsv, cell_kinds.tsv and
+buffer_groups.tsv) on the development build of 24 December 2026, which is the release flow with a
+new leaf tree for the top's clock. The release run will refresh them. Placed counts are taken
+after detailed placement and routed counts on the final database. No cell was left unclassified.
+
+Flops and their inverters. The library's flops have only an inverted output, and synthesis keeps
+the polarity of every register so that equivalence checking can follow it. Most flops therefore
+get an inverter on their output, and a few on their data input: 4,435 beside the slice's 5,888
+flops and 2,444 beside the top's 13,362. After placement a few hundred fewer are counted, since
+timing repair rebuilds some of them and puts a buffer between others and their flop. The top's
+flops are the main reason that it synthesizes to 25,587 cells against the 14,000 estimated. Its
+notice FIFOs, burst table and the relay registers beside each slice hold about 10,000 of them,
+against the 3,100 named flops that the estimate assumed, and each of them carries a rate or a
+timing budget that this specification states.
+
+Repeaters on the strip's long nets. The strip's buses run along the die, over the slice rows,
+so the top's placement adds 13,318 timing repair and 1,233 slew and length repair buffers.
+By the net that each chain starts from, they serve the crossbar (4,319), the top's unnamed logic
+(3,813), the ring data out of the slices (1,573), the command lanes (1,488), the scan nets
+(1,295), the command link inputs (771) and the ring registers (632), and 660 sit on other nets.
+The slice's placement adds 1,832 timing repair and 65 slew repair buffers, 343 of them on the scan
+nets, and rebuilds 1,410 cells of logic in place of synthesized ones.
+
+Hold buffers. Hold is repaired at FF with 5% OCV against the port budgets (Slice port budgets), and
+in shift mode on every scan chain. The top's 12,957 hold buffers are 8,658 on the scan chains,
+whose flop-to-flop hops have no logic to slow them, 1,436 on the command link inputs, 885 on the
+unnamed logic, 772 on the AXI read inputs, 568 on the responses out of the slices and 638
+elsewhere. The slice's 1,747 are 744 on paths from its unnamed logic, 502 on the ring inputs, 280
+on its scan chains, 169 on the bind lane inputs and 52 elsewhere. Of these, 451 end at an output
+port, where the outputs' hold budgets of 35 to 50 ps must be met.
+
+Port buffers. Every slice port gets a BUFx2 of its own (387 inputs, 632 outputs and 4 scan
+outputs, 1,023 in all), so that each pin of the slice's timing model has one driver or one load,
+the same in all eight placements. The top buffers its own ports too (1,110).
+
+Scan. Flops are swapped for scan flops in place, which adds no cell. Scan costs the buffers of the
+scan enable and of the chains (343 in the slice and 1,295 in the top at placement), one buffer on
+each scan output, and the hold buffers of the chains above.
+
+Clock tree. The slice's tree has 228 buffers, and it clones 176 clock gates next to their
+registers, with 33 buffers on their enables. The top's clock, the H-tree included, has 1,978
+buffers, and 23 delay and trim buffers balance its taps and leaf roots.
+
+Tie cells. Placement copies a tie cell that holds too many pins or too much wire, which takes the
+slice from 6 to 141 tie cells and the top from 25 to 39.
 
 
 Slice
