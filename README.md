@@ -19,8 +19,8 @@ Both are listed in `signoff/pending` with their figures and causes. The clock tr
 before (tap spread 35.9 ps, skew 113.1 ps) are mended: 9.3 ps and 99.1 ps at SS. `signoff run
 --release` gave SIGNOFF PASS at both levels (29 and 31 checks), since the two misses are the
 project's own checks. The release, its views and its known limitations are in doc/release.rst, the
-runs in runs/closure.rst, and every figure below comes from the release run of 4772598. The RTL is
-frozen at 0c0c2bc (doc/plan.rst, RTL freeze).
+runs in runs/closure.rst, and every figure below but the cell counts comes from the release run of
+4772598. The RTL is frozen at 0c0c2bc (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ have a typical view only, and are estimates.
 | Descriptors filled per cycle | 1 | 1.000 | top sign-off, bench |
 | Descriptors returned per cycle | 2 | 2.000 | top sign-off, bench |
 | Lookup latency without contention | 10 cycles | 9 cycles | top sign-off, bench |
-| Cells | about 206,000 | see the table below | cell counts |
+| Cells | about 206,000 as placed | over. The block is 42,479 cells (20.6%) over the requirements' about 206,000 at placement (248,479) and 83,651 cells (40.6%) over routed (289,651). The top is 26,167 cells (186.9%) over its 14,000 at placement. Development build of 24 December 2026 | cell counts |
 | SRAMs | 48 | 48 | top sign-off, macros |
 | Slice utilization at start | 56% | 55.3% (open) | utilization check |
 | SLVT share | at most 35% | slice 2.6%, top 8.9%, flat 3.7% | Vt mix check |
@@ -54,17 +54,24 @@ have a typical view only, and are estimates.
 | Mutants caught | 26 of 30, 14 of 20 | slice 28 of 30 and 18 of 20, top 29 of 30 and 20 of 20 | sign-off mutants (runs/mutants.rst) |
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 99.7% and 99.5% | sign-off coverage |
 
-| Level | Planned | Synthesized | Placed | Routed |
-|---|---|---|---|---|
-| Slice | 24,000 | 23,996 | 25,943 | 29,726 |
-| Top | 14,000 | 25,587 | 39,795 | 50,941 |
-| Block (8 slices and the top) | 206,000 | 217,555 | 247,339 | 288,749 |
+| Level | Requirements | Synthesized | Placed | Routed | Over at placement |
+|---|---|---|---|---|---|
+| Slice | 24,000 | 23,881 | 26,039 | 29,169 | 2,039 (8.5%) |
+| Top | 14,000 | 25,587 | 40,167 | 56,299 | 26,167 (186.9%) |
+| Block (8 slices and the top) | 206,000 | 216,635 | 248,479 | 289,651 | 42,479 (20.6%) |
 
-Cell counts leave out fill, tap and decap cells and the macros (`make cell-counts`). The design is
-6% over the planned count at synthesis with `N_ENTRIES` at 192, the smallest the specification
-accepts: the top's notice FIFOs, burst table and relay registers make it larger than planned
-(runs/n_entries.rst), and placement adds repeaters on the strip's long nets (doc/plan.rst). No
-function was cut.
+Cells. The block is 42,479 cells (20.6%) over the requirements' about 206,000 at placement, and
+83,651 cells (40.6%) over once routed. The slice is 2,039 cells (8.5%) over its 24,000 at
+placement, and the top 26,167 cells (186.9%) over its 14,000, so the top makes most of the overage.
+`N_ENTRIES` is 192, the smallest the specification accepts. The top synthesizes to 25,587 cells
+because its notice FIFOs, burst table and relay registers hold about 10,000 flops, and most flops
+need an inverter beside them, since the library's flops have only an inverted output. Layout then
+adds the repeaters of the strip's long nets (14,551 in the placed top), hold buffers (12,957 in the
+routed top, 8,658 of them on the scan chains), port buffers and the clock trees. No function was
+cut, and the specification's planned sizes are corrected to these counts (doc/plan.rst, Levels and
+sizes, with a figure for each cause). The counts leave out fill, tap and decap cells and the macros
+(`make cell-counts`), and come from the development build of 24 December 2026, the release flow
+with a new leaf tree for the top's clock. The release run will refresh them.
 
 ## Open
 
