@@ -275,6 +275,48 @@ if {$gap > 0} {
 }
 estimate_parasitics -placement
 
+# A leaf whose band comes later than planned can't be trimmed earlier. Its
+# tree's buffers move to the fastest threshold flavour, which keeps their
+# footprint and wires; the tree builder balances the band's flops against
+# the trees behind its clock gates, so a wide band can come out deep.
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      lappend found $inst
+      foreach out {Y GCLK} {
+        set output [$inst findITerm $out]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend found {*}[tree_buffers [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+dict for {slice leaf_net} $leaf_nets {
+  set offset [band_offset $slice slow]
+  if {$offset <= -$clock_band_lead} {
+    continue
+  }
+  set swapped 0
+  foreach inst [tree_buffers $leaf_net] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(BUF\w+)_ASAP7_75t_(L|R)$} $name -> base]} {
+      $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      incr swapped
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "leaf root of %s: band %+.1f ps late of plan, %d tree buffers to SLVT, now %+.1f ps" \
+    $slice [expr {$offset + $clock_band_lead}] $swapped [band_offset $slice slow]]
+}
+
 # Each leaf root takes trim buffers until its band's registers see the
 # clock clock_band_lead ahead of the mean of its slice's registers
 set leaf_delays 0

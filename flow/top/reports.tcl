@@ -141,6 +141,11 @@ proc register_band {inst} {
   if {$group ne "NULL" && [regexp {^slice(\d)_band$} [$group getName] -> slice]} {
     return u_slice$slice
   }
+  foreach {prefix slice} $::clock_leaf_extra {
+    if {[string first $prefix [$inst getName]] == 0} {
+      return $slice
+    }
+  }
   return ""
 }
 

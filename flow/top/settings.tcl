@@ -61,6 +61,10 @@ set clock_leaf_offset 3.0
 # The bands' registers see the clock this far ahead of their slice's
 # registers (specification, Slice port budgets)
 set clock_band_lead 12.0
+# Registers outside the bands on a slice's leaf: the ring's crossing
+# registers launch into u_slice4's ring inputs, whose setup budget they
+# missed by 19 ps on the top's tap
+set clock_leaf_extra {u_ring.cross u_slice4 u_ring.u_cross_gate u_slice4}
 set clock_root_offset 3.0
 set clock_trunk_layers M6-M7
 set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
