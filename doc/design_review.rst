@@ -272,3 +272,69 @@ marked so, and the design was left alone there.
      - Borne out: the sign-off command's SDC check failed the responses' 600 ps against the
        configured 650. The configuration now gives each output group its budget (ea9017a).
      - sign-off ``sdc`` check of the slice
+   * - 25
+     - The utilization check and the outline sizing subtract a full keep-out ring around each
+       macro, though four stand flush with the die's side edges and two back to back, so the
+       slice starts near 51.4%, not 55.3%.
+     - high
+     - Borne out: 518.4 um\ :sup:`2` of the rings lay outside the die or on another macro. Both now
+       take the union of the macros and keep-outs clipped to the die, and the check reads 51.40%.
+       A bad input of macros packed against each other and the die's edges must print its
+       hand-computed free area, and fails with either fault put back. Three outlines at 56% by
+       the new measure were judged at global route and none adopted (runs/slice_outline.rst).
+     - own utilization check and its bad input
+   * - 26
+     - The top built on outline C grew from 51,734 to 58,199 cells on a narrower die, and why was
+       not analysed.
+     - medium
+     - Not looked at: no top was built on a smaller outline this time.
+     - none
+   * - 27
+     - Every register of the top hangs from one tap, so those at each slice's ports see the clock
+       up to 51 ps after the slice's registers, and the responses miss their hold budget.
+     - high
+     - Borne out and changed: each slice's band registers and clock gates hang on a leaf root
+       beside its tap, trimmed to lead the slice's registers by 12 ps. The response misses went
+       from four placements to one, but the tree builder made two leaves deeper than their
+       slices' trees, which trims can't undo (runs/top_leaf_clock.rst).
+     - own port budget and clock tree checks on the development builds
+   * - 28
+     - The H-tree trunk is left to the global router, which detoured the east branch.
+     - medium
+     - Open. The trunk keeps its non-default rule on M6 and M7, and its tap spread is mended by
+       the ECO's balance (6.1 ps at SS on the first development build). Fixed wires drawn by
+       the script are known to stall the router as installed and were not tried.
+     - own clock tree check
+   * - 29
+     - The responses' 600 ps setup budget rests on a 527.7 ps path that the RTL no longer has.
+     - medium
+     - Partly borne out. The response data go only to capture registers beside the slice and now
+       get 500 ps, but ``rsp_valid`` and ``rsp_status`` feed the capture clock gate's enable,
+       whose clock leads the capture registers by about 100 ps; that is the kind of path that
+       took 527.7 ps, and those two keep 600 ps.
+     - own port budget check, worst response setup paths
+   * - 30
+     - Port hold budgets taken from one layout with 7 ps to spare are thin.
+     - medium
+     - Borne out. The budgets now come from the planned clock of the band registers (45 ps for
+       every output captured in a band), with the margin derived in the specification.
+     - specification, Slice port budgets
+   * - 31
+     - A hold repair margin of 8 ps read the same routed hold as 5 ps, and no cause was found.
+     - medium
+     - Cause found: the repair stage re-legalizes its buffers and routes globally again, which
+       took about 5 ps from the endpoints the repair last moved; a 14 ps margin gained 0.3 ps of
+       routed hold. The margin stays at 5 ps, and a routed hold repair in the slice is open.
+     - ``flow/slice/hold_endpoints.tcl``, runs/top_leaf_clock.rst
+   * - 32
+     - The hand-off SDCs source the sign-off command's own script, which an integrator's timer
+       can't reach.
+     - high
+     - Open. Resolving each reference into plain SDC was tried but is not part of the hand-off.
+     - none
+   * - 33
+     - The specification's size table did not give a corrected size with its causes.
+     - medium
+     - Borne out. The table now gives the sizes placed and routed with cells by kind, from
+       ``make cell-counts`` on a development build, and the README states the overage.
+     - ``make cell-counts``

@@ -493,7 +493,7 @@ Open items
      - State
      - Commit, run
    * - Slice utilization at start
-     - 55.29% of the area that macros and keep-outs leave, against 56% (``signoff/pending``); the best smaller outline is not adopted (runs/slice_outline.rst)
+     - 55.29% of the area that macros and full keep-out rings leave, against 56%; by the union of macros and keep-outs clipped to the die, as the check now measures, 51.40% (``signoff/pending``); no smaller outline is adopted (runs/slice_outline.rst)
      - 4772598, release run, utilization check
    * - Slice output hold budget
      - the responses miss their 45 ps at FF in four placements, worst -50.6 ps at ``rsp_data[215]`` of ``u_slice0``; flat hold meets (``signoff/pending``)

@@ -82,7 +82,7 @@ Total                                  23,881   26,039   29,169   25,587   40,16
 =====================================  =======  =======  =======  =======  =======  =======
 
 The figures come from ``make cell-counts`` (build/reports/cell_counts.tsv, cell_kinds.tsv and
-buffer_groups.tsv) on the development build of 24 December 2026, which is the release flow with a
+buffer_groups.tsv) on the first development build of 24 December 2026 (2f84c9e), which is the release flow with a
 new leaf tree for the top's clock. The release run will refresh them. Placed counts are taken
 after detailed placement and routed counts on the final database. No cell was left unclassified.
 
@@ -498,9 +498,9 @@ all, near 112 by 99 um.
 The outline actually used is 102.92 by 113.40 um. Its height is set by the ring. The RAMs sit
 flush at the side edges and block M4 over their height, so the 276 ring pins of each side edge,
 at two M4 tracks each, need a band of 28 um above the RAMs. The width then follows from 56%
-utilization of the area that the macros and their keep-outs leave: the synthesized slice with its
-scan flops needs 3,926 um\ :sup:`2` of cells after placement, which is 56.7% of the 6,930
-um\ :sup:`2` left free. The outline is fixed at RTL freeze from this measured cell area.
+utilization of the area that the macros and their keep-outs leave, as the sizing measured it
+then with a full keep-out ring around each macro (6,930 um\ :sup:`2` free). The outline is fixed at
+RTL freeze from that measure, which the section below corrects.
 
 RTL freeze
 ----------
@@ -514,13 +514,15 @@ Level          Outline (um)             Area (um\ :sup:`2`)
 ``srt``        459.702 x 272.160        125,112.5
 =============  =======================  ================
 
-The slice's outline is the least that its macros and ring pins allow, and the cells of the frozen
-RTL fill 55.3% of the area left by macros and keep-outs at the start of placement (3,832 of
-6,930 um\ :sup:`2`), short of the 56% that the specification starts from. Five smaller outlines
-were tried at placement and global route (runs/slice_outline.rst). The best narrows the west RAM
-channel to 17.23 um, for 102.114 by 113.400 um and 56.04%, and passes the slice's sign-off, but the
-top built on it failed slews and left its hold buffers at 9.95% of its cell area, so the frozen
-outline stands and this remains an open item.
+The slice's outline is the least that its macros and ring pins allow. The free area is the die
+less the union of the macros and their 2 um keep-outs, clipped to the die: four macros stand flush
+with the side edges and two RAMs back to back, so a full ring around each would count 518.4
+um\ :sup:`2` outside the die or on another macro. By that measure the cells of the frozen RTL fill
+51.40% of the free area at the start of placement (3,828.3 of 7,448.0 um\ :sup:`2`), short of the
+56% that the specification starts from; 56% needs a die of 11,060.2 um\ :sup:`2`, about 5% less.
+Eight smaller outlines were tried at placement and global route (runs/slice_outline.rst), five of
+them sized by the full-ring measure, and none is adopted, so the frozen outline stands and this
+remains an open item.
 Later RTL changes need a reason from a report, a review or a failing test.
 
 Die
@@ -727,12 +729,13 @@ pin to register.
 
 Slice to top. The same wire into a relay register needs about 280 + 14 + 25 (setup) + 35 = 354 ps,
 so the outputs are budgeted at 500 ps too, and the slice has 384 ps from its register to the pin.
-The response bus is the exception. It runs from up to 450 um away into the port output register
-through the OR merge, estimated at about 510 + 45 + 28 + 25 + 35 = 643 ps, so ``rsp_*`` was first
-budgeted at 650 ps, leaving the slice 234 ps. The flat timing of the layout of 5cdab3f at SS
-measured at most 527.7 ps outside a slice on the responses (port budget check, ``u_slice1``), and
-the budget is now 600 ps, which keeps 72 ps of that and gives the slice 284 ps from its response
-register to the pin, room that the response outputs' hold budget (below) needs.
+The response bus is the exception. Its data go only to the capture registers in the band
+beside the slice and take the usual 500 ps, but ``rsp_valid`` and ``rsp_status`` also feed the
+enable of the capture registers' clock gate, whose clock leads those registers by the gated
+branch of the leaf tree, about 100 ps. Those two get 600 ps and leave the slice 284 ps. This
+enable path is the kind that measured 527.7 ps outside on the layout of 5cdab3f; on the first
+development build of runs/top_leaf_clock.rst it took at most 422.8 ps (``rsp_status[1]`` of
+``u_slice5``).
 
 Ring. A hop is register to ``ring_out`` pin, the channel, and ``ring_in`` pin to register. With the
 budgets above, the upstream slice spends at most 384 ps and the downstream one at most 384 ps, and
@@ -746,19 +749,19 @@ of clock to output), almost no wire across a 10 um channel, and a clock that is 
 may change 20 ps before the mean clock, and the slice repairs hold on its input paths to cover
 that, its hold uncertainty of 8 ps and the capturing flop's hold time.
 
-The outputs' hold budgets come from the arrivals measured at the top's boundary registers, not
-from the offset between two taps. The capture, relay, crossing and injection registers hang on
-the top's own tree, which reaches them later than a slice's tap reaches the slice's registers. The
-port budget check (checks/port_budgets.tcl) took the outside part of every output's hold path in
-the flat timing of the layout of 5cdab3f at FF, over all eight placements: as little as -43.4 ps
-on the allocation notices (``alloc_handle[8]`` of ``u_slice7``), -37.5 ps on the responses,
--30.1 ps on the bind lane and -28.2 ps on the ring, against the old budget of -20 ps for all. Each
-group now must hold about 7 ps longer than its worst: 50 ps for the notices, 45 for the
-responses, 37 for the bind lane and 35 for the ring. The responses keep the least margin, since
-they also have the least time inside the slice at SS. Every port buffer of the slice is a BUFx2,
-the slew and setup repairs leave the hold buffers (HB1xp67 to HB4xp67) to hold repair, and hold
-repair keeps the buffers that drive output ports: with the larger budgets, setup repair's sizing
-had made some response port buffers HB1xp67, which drove the port load at 121 ps of slew.
+The outputs' hold budgets come from the planned clock of the top's registers that capture them.
+The capture, notice, bind-lane and ring crossing registers and their clock gates hang on a leaf
+root beside their slice's tap, which the tree stage trims so that they see the clock 12 ps ahead
+of the slice's registers on average. The latest of them then comes about 15 ps after the mean,
+and at FF the 5% derate on the clock paths that the two levels do not share (about 300 ps of
+them) adds about 16 ps, the capturing flop's hold time 5 ps and the hold uncertainty 8 ps. That
+is about 32 ps, and each output group captured in a band holds 45 ps, which keeps about 13 ps for
+a leaf that comes out later than planned. The ring keeps 35 ps, since its outputs go to the next
+slice's inputs on the same kind of tap. A leaf can only be trimmed later, so a leaf tree that the
+tree builder makes deeper than its slice's uses up that margin, and one that comes out late gets
+the fastest threshold flavour on its buffers. Every port buffer of the slice is a BUFx2, the slew
+and setup repairs leave the hold buffers (HB1xp67 to HB4xp67) to hold repair, and hold repair
+keeps the buffers that drive output ports.
 
 .. list-table::
    :header-rows: 1
@@ -783,16 +786,16 @@ had made some response port buffers HB1xp67, which drove the port load at 121 ps
    * - ``bind_credit``, ``bind_done_*``
      - out
      - 500
-     - -37
+     - -45
    * - ``alloc_*`` outputs
      - out
      - 500
-     - -50
-   * - ``rsp_fill_done``
+     - -45
+   * - ``rsp_port``, ``rsp_tag``, ``rsp_data``, ``rsp_fill_done``
      - out
      - 500
      - -45
-   * - ``rsp_valid``, ``rsp_port``, ``rsp_tag``, ``rsp_status``, ``rsp_data``
+   * - ``rsp_valid``, ``rsp_status``
      - out
      - 600
      - -45
@@ -817,8 +820,24 @@ had made some response port buffers HB1xp67, which drove the port load at 121 ps
      - 4,000 (40% of 10 ns)
      - as in the functional constraints
 
-An output's minimum of -50 ps is the SDC's ``set_output_delay -min -50`` (ps), which asks that the
-output does not change before 50 ps after the clock. An input's minimum of -20 ps says that it can
+An output's minimum of -45 ps is the SDC's ``set_output_delay -min -45`` (ps), which asks that the
+output does not change before 45 ps after the clock. An input's minimum of -20 ps says that it can
 change 20 ps before the clock. ``rst_n`` is registered at the slice pin and its tree gets the whole
 next cycle. ``slice_id`` is a constant strap and keeps the ordinary budget, so it needs no
 exception.
+
+Hold repair margin
+------------------
+
+Hold is repaired to 5 ps over the requirement, in the slice on its global routes and in the top
+on its routed database. What the repair's own timing leaves out was measured on the slice
+(runs/top_leaf_clock.rst, Hold repair margin): the re-legalization of the new buffers and the
+global route after them, about 5 ps on the endpoints that the repair last moved; detailed
+routing, up to 3 ps near the margin and up to 11 ps at macro inputs; and sign-off's extraction,
+0.7 ps less than the router on the release slice. The macros' typical-only view adds an unknown
+of about 3 ps, the largest amount by which the kit's flops need more hold at FF than at TT.
+Together that is about 12 ps, but a repair margin of 14 ps on the global routes moved the routed
+slice's worst hold by only 0.3 ps, because the endpoints it moves are the ones the later steps
+disturb most. The slice therefore keeps 5 ps and gets its own hold repair on the routed
+database, as the top has, which is still open; until then its routed hold is a measured figure
+and not a derived one.

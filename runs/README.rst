@@ -32,6 +32,8 @@ both levels, clean     5557da9   make signoff    +19.9 (s)  0       +8.2   0    
 slice outline C        trial     top timing      +39.1 (s)  0       +3.7   0         n/a  58,199
 both levels, clean     5cdab3f   make signoff    +33.2 (s)  0       +5.1   0         0    51,734
 release run 1.0        4772598   make signoff    +12.6 (s)  0       +2.0   0         0    50,941
+top leaf trees         2f84c9e   ECO 2, checks   +23.5      0       +7.1   0         0    56,299
+top leaf flavours      b492b64   ECO 2, checks   +39.7      0       +5.9   0         0    47,704
 =====================  ========  ==============  =========  ======  =====  ========  ===  ==============
 
 Records
@@ -52,3 +54,8 @@ release run of 4772598 (the top's two pictures drawn by ``make top-routed-pictur
 
 ``closure.rst`` holds the three runs of ``make signoff`` from an empty build folder, the last of
 them the release run of 1.0, and the trials between them, and ``slice_outline.rst`` the attempts at a smaller slice outline.
+
+``top_leaf_clock.rst`` holds the two development builds with a leaf tree per slice for the top's
+registers at the slice ports (their rows above are the router's figures; hold is at FF), the
+slice's hold repair margin measured from global route to routed, and the corrected utilization
+measure.

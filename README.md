@@ -22,6 +22,17 @@ project's own checks. The release, its views and its known limitations are in do
 runs in runs/closure.rst, and every figure below but the cell counts comes from the release run of
 4772598. The RTL is frozen at 0c0c2bc (doc/plan.rst, RTL freeze).
 
+**Since 1.0, not yet a release.** The top's registers at each slice's ports now hang on a leaf
+tree beside that slice's tap, and the slice's port budgets come from that plan; the utilization
+check now measures the free area as the die less the union of macros and keep-outs clipped to the
+die, which puts the slice's start at 51.40%, not 55.3% (1.0's figure counted 518.4 um2 of keep-out
+outside the die or on another macro). On the development build of b492b64 the top routes at +39.7
+ps setup and +5.9 ps hold, flat timing meets, and the port budget check passes in every placement
+at SS and in seven of eight at FF; u_slice3's leaf comes out late, which misses its responses' hold
+budget (-54.0 ps) and puts skew at flops at 104.6 ps at SS against 100. These figures are in
+runs/top_leaf_clock.rst; the table below keeps the release run's, but for the utilization and cell
+rows. No `make signoff` from an empty folder has been run on these changes.
+
 ## Targets and results
 
 "Sign-off" figures come from the installed `signoff` command, the others from the project's own
@@ -42,9 +53,9 @@ have a typical view only, and are estimates.
 | Descriptors filled per cycle | 1 | 1.000 | top sign-off, bench |
 | Descriptors returned per cycle | 2 | 2.000 | top sign-off, bench |
 | Lookup latency without contention | 10 cycles | 9 cycles | top sign-off, bench |
-| Cells | about 206,000 as placed | over. The block is 42,479 cells (20.6%) over the requirements' about 206,000 at placement (248,479) and 83,651 cells (40.6%) over routed (289,651). The top is 26,167 cells (186.9%) over its 14,000 at placement. Development build of 24 December 2026 | cell counts |
+| Cells | about 206,000 as placed | 248,479 placed, 42,479 (20.6%) over; 289,651 routed, 83,651 (40.6%) over; the top 26,167 (186.9%) over its 14,000 placed (first development build of 24 December 2026, 2f84c9e) | cell counts |
 | SRAMs | 48 | 48 | top sign-off, macros |
-| Slice utilization at start | 56% | 55.3% (open) | utilization check |
+| Slice utilization at start | 56% | 51.40% by the clipped measure (open; 1.0 read 55.3% with full keep-out rings) | utilization check, development build |
 | SLVT share | at most 35% | slice 2.6%, top 8.9%, flat 3.7% | Vt mix check |
 | H-tree tap arrival spread | 20 ps | 9.3 ps at SS, 3.6 ps at FF | clock tree check |
 | Insertion delay, root to flop | 600 ps | 526.6 ps at SS, 351.7 ps at FF | clock tree check |
@@ -70,19 +81,18 @@ adds the repeaters of the strip's long nets (14,551 in the placed top), hold buf
 routed top, 8,658 of them on the scan chains), port buffers and the clock trees. No function was
 cut, and the specification's planned sizes are corrected to these counts (doc/plan.rst, Levels and
 sizes, with a figure for each cause). The counts leave out fill, tap and decap cells and the macros
-(`make cell-counts`), and come from the development build of 24 December 2026, the release flow
+(`make cell-counts`), and come from the first development build of 24 December 2026 (2f84c9e), the release flow
 with a new leaf tree for the top's clock. The release run will refresh them.
 
 ## Open
 
-* Slice utilization at start is 55.3%, not 56%. The best smaller outline starts at 56.04% and
-  passes the slice's sign-off, but the top built on it failed slews and hold buffers on the old
-  budgets and setup (-33.9 ps in the router, in the crossbar merge) on the new ones
-  (runs/slice_outline.rst).
-* The slice outputs' hold budgets now come from the arrivals measured at the top's capture
-  registers (35 to 50 ps by group, against 20), but on the new build the top's tree reached the
-  response capture registers up to 13 ps later, and the responses miss their 45 ps in four
-  placements, worst -50.6 ps. Flat hold meets.
+* Slice utilization at start is 51.40% by the clipped measure, not 56%. Eight smaller outlines
+  were tried, three of them at 56% by this measure, and none is adopted (runs/slice_outline.rst).
+* The responses' hold budget of 45 ps is not kept at FF in the release run in four placements
+  (worst -50.6 ps). With the leaf trees since then it misses in one, `u_slice3`, at -54.0 ps, whose
+  leaf also puts skew at flops at 104.6 ps at SS against 100 (runs/top_leaf_clock.rst).
+* The hand-off SDCs still source the sign-off command's own script to resolve the port budgets'
+  reference register, so a timer without it stops there.
 * Thin margins: slice hold +1.9 ps at FF into a RAM (m), top hold +2.0 ps at FF (shift mode,
   `scan_en` into the command lanes), flat hold +2.5 ps at FF, top setup +12.6 ps on the AXI read
   data, skew at flops 99.1 ps against 100.
