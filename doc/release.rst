@@ -136,8 +136,8 @@ Each is written down with its figure from the release run; the first two are row
   Correction after the release: the check then subtracted a full 2 um ring around every macro,
   though four stand flush with the die's side edges and two RAMs back to back, so 518.4
   um\ :sup:`2` of the rings lay outside the die or on another macro. By the union of the macros
-  and their keep-outs clipped to the die, the release's slice starts at 51.40%, and the outline
-  at 56.04% at about 52% (runs/top_leaf_clock.rst, Starting utilization).
+  and their keep-outs clipped to the die, the release's slice starts at 51.40%; the outline
+  given as 56.04% was not measured again (runs/top_leaf_clock.rst, Starting utilization).
 * **Slice output hold budgets**: the responses must hold 45 ps after the slice's reference and,
   at FF, the top's capture registers ask for up to 50.6 ps in four placements (``rsp_data[215]``
   of ``u_slice0``). The flat timing meets, so the block as delivered holds; the budget matters
