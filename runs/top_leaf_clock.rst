@@ -75,6 +75,29 @@ about 30 ps of its 42. Smaller leads on the other leaves would mend the skew and
 budgets (least margin 5.3 ps). The cure is a shallower tree for that band, by its own settings
 or a second leaf root for its capture registers, which was not tried.
 
+Sign-off on the second build
+----------------------------
+
+The sign-off command ran on the second build's layouts, each level in a run of its own with its
+own output folder (``signoff run signoff/srt_slice.toml -j 8`` and ``signoff/srt.toml -j 8``).
+The slice gave SIGNOFF PASS (29 checks) at +26.5 ps of setup and +7.0 ps of hold, against +20.1
+and +1.9 ps in the release run, with 50.5 mW. The top failed two checks::
+
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 16 pins over; worst u_cmd.g_lane[3].handle_n_q[39]$_DFF_P_/D 0.487 ns (at most 0.32), hold32684/Y 0.4817 ns (at most 0.32)
+  FAIL  slack        35 of 36 items passed
+        fail hold/shift/FF: -0.00079 ns (at least 0), scan_in[35] to u_ring.cross_data[180]$_DFF_P_/SI; 2 of 43266 endpoints miss
+
+Every other check that had ended when this record was written passed, among them LVS, IR drop,
+power, bench, equivalence and mutants; the DRC check was still running.
+
+The slew comes from hold buffers of the route stage (``hold32684`` and ``hold32682``) driving long
+nets into ``u_slice3``'s command lane, whose registers now see the clock on the fast leaf. The
+router's own limits report after the second ECO round lists the same pins (519 ps), so the ECO's
+slew repair left them, for a reason not found in this session. The hold miss is on the scan path
+into the crossing registers, which moved to ``u_slice4``'s leaf. Neither was mended.
+``top_leaf_routed.png`` is the routed top of this build (``make top-routed-picture``).
+
 Response setup budget
 ---------------------
 
@@ -161,4 +184,5 @@ Not done
   round that was tried.
 * The top was not built on any smaller slice outline, and the growth of the top on outline C
   (51,734 to 58,199 cells) was not analysed.
-* No release run was made on these changes.
+* No release run was made on these changes, and the top of the second build fails sign-off
+  (above).

@@ -29,8 +29,11 @@ die, which puts the slice's start at 51.40%, not 55.3% (1.0's figure counted 518
 outside the die or on another macro). On the development build of b492b64 the top routes at +39.7
 ps setup and +5.9 ps hold, flat timing meets, and the port budget check passes in every placement
 at SS and in seven of eight at FF; u_slice3's leaf comes out late, which misses its responses' hold
-budget (-54.0 ps) and puts skew at flops at 104.6 ps at SS against 100. These figures are in
-runs/top_leaf_clock.rst; the table below keeps the release run's, but for the utilization and cell
+budget (-54.0 ps) and puts skew at flops at 104.6 ps at SS against 100. The sign-off command gave
+the slice of that build SIGNOFF PASS (+26.5 ps setup, +7.0 ps hold), but failed the top on slews
+(16 pins over 320 ps at SS, worst 487 ps, behind route-stage hold buffers into `u_slice3`'s command
+lane) and on hold in shift mode (-0.8 ps, `scan_in[35]` into the crossing registers), so the flow on
+main does not sign off the top at present. These figures are in runs/top_leaf_clock.rst; the table below keeps the release run's, but for the utilization and cell
 rows. No `make signoff` from an empty folder has been run on these changes.
 
 ## Targets and results
@@ -91,6 +94,8 @@ with a new leaf tree for the top's clock. The release run will refresh them.
 * The responses' hold budget of 45 ps is not kept at FF in the release run in four placements
   (worst -50.6 ps). With the leaf trees since then it misses in one, `u_slice3`, at -54.0 ps, whose
   leaf also puts skew at flops at 104.6 ps at SS against 100 (runs/top_leaf_clock.rst).
+* The top of the development build of b492b64 fails sign-off on slews and on a shift-mode hold
+  path (runs/top_leaf_clock.rst, Sign-off on the second build).
 * The hand-off SDCs still source the sign-off command's own script to resolve the port budgets'
   reference register, so a timer without it stops there.
 * Thin margins: slice hold +1.9 ps at FF into a RAM (m), top hold +2.0 ps at FF (shift mode,
