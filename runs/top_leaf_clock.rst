@@ -89,7 +89,8 @@ and +1.9 ps in the release run, with 50.5 mW. The top failed two checks::
         fail hold/shift/FF: -0.00079 ns (at least 0), scan_in[35] to u_ring.cross_data[180]$_DFF_P_/SI; 2 of 43266 endpoints miss
 
 Every other check that had ended when this record was written passed, among them LVS, IR drop,
-power, bench, equivalence and mutants; the DRC check was still running.
+power, bench, equivalence, mutants, clocks, SDC, constrained endpoints and exceptions; the DRC check
+was still running after 35 minutes, so the run has no verdict line.
 
 The slew comes from hold buffers of the route stage (``hold32684`` and ``hold32682``) driving long
 nets into ``u_slice3``'s command lane, whose registers now see the clock on the fast leaf. The
