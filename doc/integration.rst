@@ -367,12 +367,11 @@ the functional mode, counted from the mean clock arrival at the block's register
      - 0
 
 The slice's constraints hold one set of port budgets for all eight placements. In the functional
-mode they give 500 ps outside the slice to inputs and outputs and 600 ps to the response bus. Every
-input may change 20 ps before the slice's mean clock, and the outputs hold 50 ps after it (the
-allocation notices), 45 ps (the responses), 37 ps (the bind lane) or 35 ps (the ring), since the
-top's capture registers take their clock later than a slice's tap; ``scan_out`` holds 20 ps. In
-shift mode every port gets 40% of the period, with the same minimums (specification, section
-Slice port budgets). They matter only where the top is laid out again.
+mode they give 500 ps outside the slice to every input and output but ``rsp_valid`` and
+``rsp_status``, which get 600 ps. Every input may change 20 ps before the slice's mean clock. Every
+output captured in the band beside the slice holds 45 ps after it, the ring's outputs hold 35 ps
+and ``scan_out`` 20 ps. In shift mode every port gets 40% of the period, with the same minimums
+(specification, section Slice port budgets). They matter only where the top is laid out again.
 
 
 What rests on the SRAM models

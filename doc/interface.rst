@@ -138,9 +138,11 @@ When ``cmd_ready`` is low
   epochs are live
 * the core is in reset or is held in reset after it (see `Resets`_)
 
-A slice holds a lane word when the slot's version chain is full (four live versions) or when its
-free list is empty, until a drain frees what it needs. Because lane words run on credits, that
-slice then stops the whole link after eight more words.
+A slice holds a lane word while the slot's version chain is full (four live versions) or its free
+list is empty, until a drain frees what it needs, and while its eight allocation notices all wait
+in the top, until the top takes one into a burst. Bursts are issued on average at most one every
+two cycles. Because lane words run on credits, a slice that holds a word stops the whole link after
+at most twelve more words (eight in its lane FIFO and four in its pipeline).
 
 
 Binding rules
@@ -191,6 +193,9 @@ These events are event errors. Each adds one to ``EVENT_ERROR_COUNT`` and change
 * a launch of an epoch whose tile count is already 4,095, the largest that its 12-bit counter holds
 * any event for an epoch that is not live
 
+``tile_launch_valid`` and ``tile_launch_last`` are events of their own, so both in one cycle for an
+epoch that is not live add two.
+
 Events sampled while the core is in reset or held are ignored and not counted.
 
 Drains
@@ -199,9 +204,9 @@ Drains
 The oldest live epoch drains when all of these hold: its tile count is 0, its ``tile_launch_last``
 has come, its draw's last beat has been taken, and every slice has written the last lane word of
 its draw. Drains go in epoch order, at most one a cycle. After a drain the epoch is no longer live,
-the entries that only it could see are freed, and its number can be given to a new draw. When the
-link is idle and no slice holds a lane word, an epoch drains within 64 cycles of the last of these
-conditions at the pins.
+the entries that only it could see are freed, and its number can be given to a new draw. When no
+beat is taken and no slice holds a lane word, an epoch drains within 64 cycles of the later of the
+last of these conditions at the pins and the end of the last hold.
 
 
 Lookups
@@ -245,7 +250,7 @@ lookup at epoch 5 returns H4's descriptor.
 
 A lookup is answered RETRY only while its epoch's draw is still being bound in that slice. A lookup
 taken 64 or more cycles after the draw's last beat was taken is never answered RETRY, unless a
-slice held a lane word in that time (chain full or free list empty).
+slice held a lane word in that time (see `When cmd_ready is low`_).
 
 The epoch must stay live from the edge at which a lookup is taken until its response. A dispatcher
 ensures this by looking up epoch ``e`` only for a tile of ``e`` that has launched and not retired
@@ -316,7 +321,7 @@ number of mismatches.
 The AR channel follows the AXI4 rules. ``axi_arvalid`` stays high with its address, ID and length
 stable until ``axi_arready``. ``axi_arsize`` is always 32 bytes and ``axi_arburst`` always INCR.
 The block never has two bursts with one ID outstanding, and at most 16 in all. An ID is free again
-after the beat with ``axi_rlast``.
+from the edge after the one at which its beat with ``axi_rlast`` is taken.
 
 ``axi_rready`` is high whenever the core or the AXI keeper runs, because the fill ring never stalls.
 It is low only while both resets are applied. Beats of different IDs may interleave in any order,
@@ -356,7 +361,8 @@ Offset  Register               Type  Reset       Contents
 0x00C   ``DESC_BASE_HI``       RW    0           bits 15:0 are bits 47:32 of the base. Bits 31:16
                                                  read 0
 0x010   ``MAX_BURST``          RW    8           bits 3:0, the longest burst in beats. A write of
-                                                 0 stores 1 and a write above 8 stores 8
+                                                 0 stores 1, and a write whose 32-bit value is
+                                                 above 8 stores 8
 0x020   ``STATUS``             RO    0           bits 3:0 ``cmd_epoch``, bits 11:8 the oldest
                                                  live epoch (equal to bits 3:0 when none is
                                                  live), bits 20:16 the number of live epochs
