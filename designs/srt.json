@@ -65,7 +65,8 @@
       "+test=culled_draw",
       "+test=lookup_contention",
       "+test=apb",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=page_base"
     ]
   },
   "spec": "doc/plan.rst",
