@@ -359,8 +359,9 @@ edges, or eight credits do not sustain one beat a cycle.
 Notice path. Each lane's notice FIFO stands by its slice and takes ``alloc_*`` directly. The range
 builder at the east end takes the FIFO heads in turn, extends the open burst while the next handle
 is one more than the last and the burst stays within ``MAX_BURST`` beats and one 4 KB page, and
-otherwise closes it into the AR register. The notice credit loop is at most 8 edges, so a slice can
-send one notice a cycle.
+otherwise closes it into the AR register. A burst takes ``DESC_BASE`` and ``MAX_BURST`` once, as it
+opens, and forms its address, its page check and its length from that copy. The notice credit loop
+is at most 8 edges, so a slice can send one notice a cycle.
 
 Read path. An R beat is registered at the east pins, its ID selects the burst table entry and the
 beat count selects {slice, entry, row}, and the ring word enters the injection register in the next

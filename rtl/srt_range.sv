@@ -288,9 +288,12 @@ module srt_range
   logic                         open_valid_q;
   logic [PTR_W-1:0]             open_lane_q;
   logic [3:0]                   open_length_q;
-  logic [ADDR_HANDLE_W-1:0]     open_handle_q;
+  logic [ADDR_HANDLE_W-1:0]     open_address_q;
+  logic [6:0]                   open_page_base_q;
+  logic [3:0]                   open_max_q;
   logic [ADDR_HANDLE_W-1:0]     open_last_q;
   logic                         open_page_end_q;
+  logic [6:0]                   page_base;
   logic [DEPTH-1:0][SPOT_W-1:0] open_spots;
   logic                         extend;
   logic                         start;
@@ -300,7 +303,7 @@ module srt_range
 
   assign extend = taken_valid_q & open_valid_q & (taken_lane_q == open_lane_q)
                 & follows(taken_q.handle, open_last_q) & ~open_page_end_q
-                & (open_length_q < max_burst);
+                & (open_length_q < open_max_q);
   assign start = taken_valid_q & ~extend & (~open_valid_q | ar_ok);
   assign fire = rst_n & open_valid_q & ~extend & ar_ok;
 
@@ -342,12 +345,19 @@ module srt_range
     .gated_clk  (open_clk)
   );
 
+  // A burst takes DESC_BASE and MAX_BURST once, as it opens, and keeps them until it leaves,
+  // so that its page check and its address use one base even when a register write comes
+  // while it waits behind a full AR side.
   always_ff @(posedge open_clk) begin
-    open_handle_q <= taken_q.handle;
+    open_address_q <= desc_base + taken_q.handle;
+    open_page_base_q <= desc_base[11:5];
+    open_max_q <= max_burst;
   end
 
   // The page ends after this notice when its offset in the page, DESC_BASE[11:5] plus
   // handle[6:0], is all ones, so the adder is replaced by a compare with ~DESC_BASE[11:5].
+  assign page_base = extend ? open_page_base_q : desc_base[11:5];
+
   srt_clock_gate u_last_gate (
     .clk        (clk),
     .enable     (start | extend),
@@ -357,7 +367,7 @@ module srt_range
 
   always_ff @(posedge last_clk) begin
     open_last_q <= taken_q.handle;
-    open_page_end_q <= taken_q.handle[6:0] == ~desc_base[11:5];
+    open_page_end_q <= taken_q.handle[6:0] == ~page_base;
   end
 
   for (genvar spot = 0; spot < DEPTH; spot++) begin : g_spot
@@ -393,7 +403,7 @@ module srt_range
   logic                     burst_valid_q;
   logic [AXI_ID_W-1:0]      burst_id_q;
   logic [3:0]               burst_length_q;
-  logic [ADDR_HANDLE_W-1:0] burst_handle_q;
+  logic [ADDR_HANDLE_W-1:0] burst_address_q;
   logic                     burst_clk;
 
   srt_clock_gate u_burst_gate (
@@ -406,7 +416,7 @@ module srt_range
   always_ff @(posedge burst_clk) begin
     burst_id_q <= offer_id_q;
     burst_length_q <= open_length_q;
-    burst_handle_q <= open_handle_q;
+    burst_address_q <= open_address_q;
   end
 
   always_ff @(posedge clk) begin
@@ -510,7 +520,7 @@ module srt_range
   logic [AR_W-1:0] push_word;
 
   assign ar_push = burst_valid_q & rst_n;
-  assign push_word = {desc_base + burst_handle_q, burst_id_q, 3'(burst_length_q - 1'b1)};
+  assign push_word = {burst_address_q, burst_id_q, 3'(burst_length_q - 1'b1)};
 
   // AXI keeper: the AR output register with a skid register behind it, the R input
   // register and the count of bursts in flight. None of it is touched by a core reset
