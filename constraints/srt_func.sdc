@@ -10,11 +10,17 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # synchronizers, and the data words it carries stay still until the far side
 # has seen the toggle. Each crossing is bounded by one core period with the
 # tree latencies left out, and its hold check is dropped because the two
-# clocks have no phase relation.
+# clocks have no phase relation. Into apb_clk the cut names the core side's
+# handshake registers, so that a port timed on clk keeps its hold check into
+# the apb_clk registers (scan_en into the SE pins of the apb_clk chain).
+# Toward the core, a port timed on apb_clk reaches clk registers only as
+# scan_en, which is timed on clk as well, and as apb_rst_n, which has its
+# own exception below.
 set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk] 909
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk] 909
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+set core_handshake [get_cells {u_apb.ack_q* u_apb.core_error_q* u_apb.core_rdata_q*}]
+set_false_path -hold -from $core_handshake -to [get_clocks apb_clk]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -104,6 +110,11 @@ set_output_delay {*}$core -max 364 [get_ports $core_scan_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
 set_input_delay {*}$apb -max 4000 [get_ports {scan_in[39]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[39]}]
+
+# scan_en also drives the SE pins of the apb_clk chain, so it is timed from
+# that clock too, and the layout repairs its hold there with the enable free.
+set_input_delay {*}$apb -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$apb -max 4000 [get_ports {scan_out[39]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[39]}]
 

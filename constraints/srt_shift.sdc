@@ -9,11 +9,14 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Chains never mix the two clocks, and the clocks keep no phase relation in
 # shift either, so the functional crossings keep their bound of one period
-# without tree latencies and lose only the hold check.
+# without tree latencies and lose only the hold check. As in function, the
+# cut into apb_clk names the core side's handshake registers, so that
+# scan_en keeps its hold check into the SE pins of the apb_clk chain.
 set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk] $period
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk] $period
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+set core_handshake [get_cells {u_apb.ack_q* u_apb.core_error_q* u_apb.core_rdata_q*}]
+set_false_path -hold -from $core_handshake -to [get_clocks apb_clk]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -70,5 +73,10 @@ foreach port [all_outputs] {
 }
 set_input_delay {*}$core -max $port_max $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
+
+# scan_en also drives the SE pins of the apb_clk chain, so it is timed from
+# that clock too
+set_input_delay {*}$apb -max $port_max -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$core -max $port_max $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs

@@ -244,9 +244,10 @@ direction and write data are held from ``apb_psel`` until the acknowledge return
 answer is held until the next request.
 
 The constraints give the APB side 5 ns of its 10 ns period in each direction. Each crossing is
-bounded by one core period (909 ps) without clock latencies and has no hold check, because the
-clocks keep no phase relation. The chip may take ``apb_clk`` from any source asynchronous to
-``clk``.
+bounded by one core period (909 ps) without clock latencies. Its hold check is dropped, because the
+clocks keep no phase relation, for every path from ``apb_clk`` and for the paths from the core
+side's handshake registers, so a port timed on ``clk`` keeps its hold check into the ``apb_clk``
+registers. The chip may take ``apb_clk`` from any source asynchronous to ``clk``.
 
 
 Scan
@@ -283,7 +284,8 @@ reads, into ``build/checks/scan/chains.log``. The lengths below are those of the
 In shift mode both clocks run at 10 ns, with ``scan_mode`` held high and ``scan_en`` free, so
 that the scan enable tree is timed from its port into every scan flop and clock gate. Every port
 then takes 40% of its clock (4 ns) outside the block, with a minimum of 0, against ``apb_clk`` for
-the APB ports and chain 39 and against ``clk`` for all others. No chain mixes the two clocks, which
+the APB ports and chain 39, against both clocks for ``scan_en``, which also enables chain 39, and
+against ``clk`` for all others. No chain mixes the two clocks, which
 keep no phase relation in shift either. In functional mode ``scan_en`` and ``scan_mode`` are held
 low and the paths from ``scan_in`` and to ``scan_out`` are cut. Shift mode with ``scan_en`` free
 times the shift-to-capture change of the enable and the capture paths at the 10 ns shift clock, so

@@ -681,8 +681,7 @@ Scan
 Every flop is on a scan chain of its own clock domain, and every clock gate's test enable is
 ``scan_mode``. In shift mode both clocks run at 10 ns with ``scan_mode`` held high and ``scan_en``
 left free, so that the enable's tree is timed from its port and its hold is repaired at both
-levels. With ``scan_en`` held high, as first planned, its paths were timed in no mode, and the
-slice's enable port had no buffer.
+levels. ``scan_en`` is timed against both clocks, since it also enables the ``apb_clk`` chain.
 
 .. list-table::
    :header-rows: 1

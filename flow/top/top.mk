@@ -106,6 +106,26 @@ $(TOP)/final.png: $(TOP)/final.def flow/top/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/top/picture_routed.tcl > $(TOP_LOGS)/picture_routed.log 2>&1 \
 	  || (tail -20 $(TOP_LOGS)/picture_routed.log; exit 1)
 
+# Hold at FF in shift mode from scan_en into the SE pins of the apb_clk chain
+# on the routed top
+.PHONY: top-port-hold
+top-port-hold: $(TOP)/reports/port_hold_scan_en.rpt
+
+$(TOP)/reports/port_hold_scan_en.rpt: $(TOP)/final.v $(TOP)/final.spef constraints/srt_shift.sdc flow/top/port_hold.tcl
+	HOLD_PORT=scan_en HOLD_CLOCK=apb_clk HOLD_SDC=constraints/srt_shift.sdc HOLD_TOP=$(TOP)/final HOLD_OUT=$@ \
+	  sta -exit flow/top/port_hold.tcl > $(TOP_LOGS)/port_hold.log 2>&1 || (tail -20 $(TOP_LOGS)/port_hold.log; exit 1)
+	@grep -m1 "slack" $@
+
+# The bad constraints cut the hold of scan_en at the apb_clk flops
+.PHONY: top-port-hold-bad
+top-port-hold-bad: $(TOP)/final.v $(TOP)/final.spef
+	@if HOLD_PORT=scan_en HOLD_CLOCK=apb_clk HOLD_SDC=tests/cases/port_hold_bad.sdc HOLD_TOP=$(TOP)/final \
+	  HOLD_OUT=$(TOP)/reports/port_hold_bad.rpt sta -exit flow/top/port_hold.tcl > $(TOP_LOGS)/port_hold_bad.log 2>&1; then \
+	  echo "the port hold report passed constraints that time no hold into the apb_clk chain"; exit 1; fi
+	@grep -q "^port hold: 0 of 86 scan enable pins timed" $(TOP_LOGS)/port_hold_bad.log \
+	  || { echo "the port hold report failed for another cause, see $(TOP_LOGS)/port_hold_bad.log"; exit 1; }
+	@echo "the port hold report failed on its bad constraints, as it must"
+
 # Static drop of the placed top at the typical corner, fed at the bump points
 top-ir: $(TOP)/reports/ir_summary.txt
 
