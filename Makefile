@@ -78,7 +78,7 @@ $(SLICE)/5_global_place.odb: $(SUMS)/global_place.sum
 $(SLICE)/6_place.odb: $(SUMS)/place.sum
 
 # Slice clock tree, routing and the final views
-SLICE_LATE_KIT := flow/slice/corners.tcl flow/slice/reports.tcl flow/slice/settings.tcl
+SLICE_LATE_KIT := flow/slice/corners.tcl flow/slice/reports.tcl flow/slice/settings.tcl flow/slice/extract.tcl
 
 cts slice-cts: $(SLICE)/7_cts.odb
 route slice-route: $(SLICE)/final.odb

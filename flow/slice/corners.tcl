@@ -26,6 +26,22 @@ foreach {corner tag} {slow SS fast FF} {
 }
 source $platform/setRC.tcl
 
+# Extraction, in OpenROAD from the DEF just written. The router's own
+# extractor splits each wire into another RC tree: on the top's clock trunk
+# the far end came out up to 7 ps earlier at FF than in sign-off, which
+# extracts with OpenROAD, and a shift hold path into u_ring.cross_data[182]
+# that read +12.6 ps here missed by 3.1 ps there (layout of 847c7c1).
+proc extract_routes {def spef args} {
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_LEFS) $args
+  file delete $spef
+  exec openroad -no_splash -exit flow/slice/extract.tcl > [file rootname $spef]_extract.log 2>@1
+  if {![file exists $spef]} {
+    error "extraction of $def wrote no $spef, see [file rootname $spef]_extract.log"
+  }
+}
+
 # Constraints, refused where a name in them matches nothing
 proc read_constraints {file} {
   with_output_to_variable log {read_sdc $file}

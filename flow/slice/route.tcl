@@ -125,7 +125,6 @@ write_def build/srt_slice/final.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R {*}$fillers] build/srt_slice/final.v
 
 # Timing on extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/srt_slice/final.spef
+extract_routes build/srt_slice/final.def build/srt_slice/final.spef
 read_spef build/srt_slice/final.spef
 stage_reports route [dict create overflow $overflow router_violations $violations antenna_violations $antennas]

@@ -755,8 +755,7 @@ write_db $eco_out.odb
 write_def $eco_out.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $eco_out.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_out.spef
+extract_routes $eco_out.def $eco_out.spef $slice_views/srt_slice.lef
 foreach corner {slow fast} {
   read_spef -corner $corner $eco_out.spef
 }

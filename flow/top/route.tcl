@@ -98,8 +98,7 @@ write_db build/srt/10_route.odb
 write_def build/srt/10_route.def
 
 # Timing on extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/srt/10_route.spef
+extract_routes build/srt/10_route.def build/srt/10_route.spef $slice_views/srt_slice.lef
 foreach corner {slow fast} {
   read_spef -corner $corner build/srt/10_route.spef
 }

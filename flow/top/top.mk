@@ -62,7 +62,7 @@ $(TOP)/%.odb:
 # Top clock tree, repair, routing, the ECO on the routes and GDS, at the slow and the fast corner
 # against the routed slice's models of both
 ROUTED_SLICE_VIEWS := $(SLICE)/routed_views
-TOP_LATE_KIT := flow/top/corners.tcl flow/top/abstract.tcl flow/top/constrained.tcl flow/top/reports.tcl flow/top/settings.tcl flow/slice/corners.tcl \
+TOP_LATE_KIT := flow/top/corners.tcl flow/top/abstract.tcl flow/top/constrained.tcl flow/top/reports.tcl flow/top/settings.tcl flow/slice/corners.tcl flow/slice/extract.tcl \
   $(ROUTED_SLICE_VIEWS)/srt_slice.lef $(ROUTED_SLICE_VIEWS)/srt_slice_SS.lib $(ROUTED_SLICE_VIEWS)/srt_slice_FF.lib
 
 top-htree: $(TOP)/7_htree.odb
