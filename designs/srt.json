@@ -65,8 +65,7 @@
       "+test=culled_draw",
       "+test=lookup_contention",
       "+test=apb",
-      "+test=sweep",
-      "+test=page_base"
+      "+test=sweep"
     ]
   },
   "spec": "doc/plan.rst",
