@@ -506,7 +506,9 @@ RTL freeze from that measure, which the section below corrects.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0c0c2bc, with ``N_ENTRIES`` at 192. The outlines are fixed with it:
+The RTL was frozen at commit 0c0c2bc, with ``N_ENTRIES`` at 192, and the outlines were fixed with
+it. The range builder changed at 847c7c1, where a burst takes ``DESC_BASE`` and ``MAX_BURST`` as
+it opens; the slice's RTL and both outlines are as frozen:
 
 =============  =======================  ================
 Level          Outline (um)             Area (um\ :sup:`2`)
