@@ -505,8 +505,11 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_buffer_[$bterm getName]]
-  set inner [odb::dbNet_create $block port_net_[$bterm getName]]
+  # The names leave out the bit's brackets: a net named port_net_cmd_mask[4] reads as a bus bit
+  # in the SPEF, which sign-off then could not match to the net (partial parasitics)
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_buffer_$name]
+  set inner [odb::dbNet_create $block port_net_$name]
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $inner
