@@ -7,19 +7,19 @@ srt,bench_random_handles_per_cycle,0.66
 srt,bench_random_lookup_latency_cycles,184
 srt,bench_random_returns_per_cycle,0.191
 srt,bench_returns_per_cycle,2
-srt,cell_area_um2,9254.8
+srt,cell_area_um2,9091.43
 srt,core_area_um2,125112
 srt,die_area_um2,125112
-srt,excepted_endpoints,730
+srt,excepted_endpoints,27234
 srt,exceptions,15
-srt,hold_slack_ns,0.002025
+srt,hold_slack_ns,0.005389
 srt,max_delays_ns,16.818
 srt,period_ns,0.909
 srt,power_mw,422.387
-srt,setup_slack_ns,0.012607
-srt,synth_cells,25587
-srt,timed_endpoints,74574
-srt,wire_length_um,1.14375e+06
+srt,setup_slack_ns,0.035684
+srt,synth_cells,25733
+srt,timed_endpoints,74629
+srt,wire_length_um,1.17953e+06
 srt_slice,bench_fills_per_cycle,1
 srt_slice,bench_handles_per_cycle,8
 srt_slice,bench_lookup_latency_cycles,9
