@@ -96,6 +96,7 @@ set stand_ins {
   proc get_ports {args} { names port $args }
   proc get_clocks {args} { names clock $args }
   proc get_lib_cells {args} { names lib_cell $args }
+  proc get_cells {args} { names cell $args }
   proc all_clocks {} { return clock:* }
   proc all_inputs {} { return port:<inputs> }
   proc all_outputs {} { return port:<outputs> }
@@ -148,6 +149,7 @@ set stand_ins {
         -reference_pin { set reference [lindex $arguments [incr i]] }
         -max { lappend sides max }
         -min { lappend sides min }
+        -add_delay {}
         default {
           if {[string match -* [lindex $arguments $i]] && ![string is double -strict [lindex $arguments $i]]} {
             error "$kind option [lindex $arguments $i]"
