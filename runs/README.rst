@@ -34,6 +34,10 @@ both levels, clean     5cdab3f   make signoff    +33.2 (s)  0       +5.1   0    
 release run 1.0        4772598   make signoff    +12.6 (s)  0       +2.0   0         0    50,941
 top leaf trees         2f84c9e   ECO 2, checks   +23.5      0       +7.1   0         0    56,299
 top leaf flavours      b492b64   ECO 2, checks   +39.7      0       +5.9   0         0    47,704
+top, base and scan_en  4780986   sign-off slack  +51.7 (s)  0       -3.1   0         n/a  n/a
+top, OpenROAD RC       e9ccca6   sign-off slack  +35.7 (s)  0       +5.4   0         n/a  50,900
+both levels, clean     759d921   sign-off FAIL   +35.7 (s)  0       +5.4   0         0    50,900
+both levels, clean     e840e8e   make signoff    +35.7 (s)  0       +5.4   0         0    50,900
 =====================  ========  ==============  =========  ======  =====  ========  ===  ==============
 
 Records
@@ -49,11 +53,16 @@ tree, routing, ring input path and static drop; ``top_grid.rst`` the power grid'
 estimates, and ``top_route3.rst`` the route on the slice's own abstract and the ECO stages.
 ``top_ir_clock.rst`` covers the wider slice stripes for the top's drop, the clock balance and
 leaf trims and the leaf flavour balance on the routed top, and the whole sign-off runs of clean checkouts; the DRC
-column of the two clean-checkout rows counts failed rules, not markers. ``top_routed.png``, ``top_routed_power.png`` and ``slice_routed.png`` are the layout of the
+column of the two clean-checkout rows counts failed rules, not markers. ``top_routed_power.png`` and ``slice_routed.png`` are the layout of the
 release run of 4772598 (the top's two pictures drawn by ``make top-routed-picture`` on that build).
 
 ``closure.rst`` holds the three runs of ``make signoff`` from an empty build folder, the last of
 them the release run of 1.0, and the trials between them, and ``slice_outline.rst`` the attempts at a smaller slice outline.
+
+``burst_base_scan_en.rst`` holds the range builder's 4 KB fix, the scan enable's hold into the
+``apb_clk`` chain, the move of extraction to OpenROAD and the two runs of ``make signoff`` from an
+empty folder that followed (759d921 and e840e8e); ``top_routed.png`` is now the routed top of the
+run of e840e8e.
 
 ``top_leaf_clock.rst`` holds the two development builds with a leaf tree per slice for the top's
 registers at the slice ports (their rows above are the router's figures; hold is at FF), the

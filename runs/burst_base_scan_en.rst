@@ -80,4 +80,44 @@ Slice, sign-off slack, setup / hold        not run             +26.5 / +7.0 ps
 =========================================  ==================  ==================
 
 These are development builds (``make THREADS=8 top-finish`` in a build folder kept from the
-build before). The release run from an empty folder is in the section below.
+build before). The runs from an empty folder are in the section below.
+
+Make signoff from an empty folder
+---------------------------------
+
+``make signoff THREADS=8`` ran in a clean clone beside the project's lock, with ``build`` a link to
+an empty folder under /var/cache. The first run, at 759d921, gave SIGNOFF PASS at the slice and
+failed the top::
+
+  FAIL  parasitics   0 of 3 items passed
+        fail SS: 2 of 56509 loaded nets have no or partial parasitics (unrouted or open?): cmd_mask[4], port_net_cmd_mask[4]
+  ERROR power        error run: the parasitics do not fit the layout (instance port_buffer_cmd_mask\[4\]:A not found)
+  FAIL  record       fail setup_slack_ns: 0.035684, recorded as 0.012607 (within 0.0182)
+
+The second ECO round had given the port ``cmd_mask[4]`` a buffer whose name and net kept the bit's
+brackets, which the SPEF writes as a bus bit (45d66fa names them with underscores), and the top's
+figures had moved with the changes above. The record was renewed from the development build of
+45d66fa (e840e8e; its power figure was kept, since that build folder held no slice sign-off
+report, which the top's power reads for the slices), and that run was stopped in its own checks.
+
+The second run, at e840e8e, gave::
+
+  SIGNOFF PASS srt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS srt: 31 passed; not applicable: frozen, antenna, faults
+  FAIL port budget slow: constraints/srt_func.sdc: the check does not read 'get_cells'
+  FAIL clock skew slow: 112.4 ps from the earliest to the latest of 60391 flops, with 5% OCV, at most 100 ps
+  FAIL utilization: 51.40% at the start, 3828.3 um2 of cells in 7448.0 um2 free of 11671.6 um2, target 56% within 0.5 points
+
+with every other own check passing (flat timing, clock tap spread and insertion, scan chains and
+shift, reset checks, Vt mix, hold buffers, IR split) and the cell counts written. The top read
++35.7 ps of setup and +5.4 ps of hold, 423.6 mW and 1.34% of drop, and the slice +26.5 ps and
++7.0 ps. The port budget check could not read the new named hold cut, so it failed without a
+verdict. Run again on the same build with the reader mended (e9fadef), it passes at SS (least
+margin 0.8 ps, ``ring_in_data[27]`` into ``u_slice4``) and fails one output at FF::
+
+  FAIL port budget fast min rsp_out u_slice4: outside -54.5 ps at rsp_data[222], budget -45 ps, margin -9.5 ps
+
+which is open in ``signoff/pending``, as on b492b64, where ``u_slice3`` missed by the same
+amount. The skew at flops runs from ``u_xbar.g_capture[2]`` (404.8 ps early at SS)
+to ``u_xbar.g_capture[4]`` (517.1 ps late), both band registers on leaf trees, and is open in
+``signoff/pending``. ``top_routed.png`` is the routed top of this run (``make top-routed-picture``).
