@@ -42,3 +42,22 @@ The survivors left cannot be seen at the block's pins. We list them with the rea
 
 The coverage misses at the top are four lines and two branches of ``srt_apb`` that count ring
 errors, which no correct run reaches. No exclusion is used.
+
+Faults seeded by hand
+---------------------
+
+These one-line faults come from outside the sign-off command's draw. Each one passed every landing
+check when it was found, and the testbench gained the test it lacked.
+
+* ``srt_xbar``, the reset term of a tag's busy-replay flag (``wait_busy_q[tag] <= 1'b0``) removed.
+  A lookup that a slice answered busy just before a core reset is sent again after it, and its
+  answer reaches the port for a tag with no lookup outstanding. No earlier run reset the core
+  while a flag was set. ``test_reset_replays`` (d9d9194, in the resets run) floods one slice from
+  both ports while a single-lane draw streams its fills in, resets the core in that stream and
+  offers nothing for 200 cycles after it. With the fault, the resets run fails in Verilator with
+  11 such answers, and the phase alone fails at seeds 1 to 7 with 9 to 13. The simulator of tools/
+  starts its registers unknown, and the resets run fails there too, with 4 errors, the first a
+  lookup unanswered after the run's first reset. The correct RTL passes all twelve runs in
+  Verilator and the resets run in that simulator. The top's function checks at d9d9194 gave the
+  same figures as the table above: 29 of 30 mutants caught, 20 of 20 in control logic, lines
+  99.7% and branches 99.5%.
