@@ -23,6 +23,8 @@ every other own check passes. The port budget check could not read the new const
 and its figures come from the same build with the check's reader mended at e9fadef. Every figure
 below comes from that run unless the row says otherwise. Release 1.0 (4772598) is the last release,
 with its views and limitations in doc/release.rst; no hand-off views were built from e840e8e.
+Later commits add a testbench phase, a core reset among busy replays (d9d9194, runs/mutants.rst),
+and change neither the RTL nor the layout.
 
 ## Targets and results
 
