@@ -55,7 +55,7 @@ check when it was found, and the testbench gained the test it lacked.
   while a flag was set. ``test_reset_replays`` (d9d9194, in the resets run) floods one slice from
   both ports while a single-lane draw streams its fills in, resets the core in that stream and
   offers nothing for 200 cycles after it. With the fault, the resets run fails in Verilator with
-  11 such answers, and the phase alone fails at seeds 1 to 7 with 9 to 13. The simulator of tools/
+  10 such answers, and the phase alone fails at seeds 1 to 7 with 9 to 13. The simulator of tools/
   starts its registers unknown, and the resets run fails there too, with 4 errors, the first a
   lookup unanswered after the run's first reset. The correct RTL passes all twelve runs in
   Verilator and the resets run in that simulator. The top's function checks at d9d9194 gave the
